@@ -83,15 +83,15 @@ reserved                            [127:107]    ignored
 Spectrum format
 ---------------
 
-================ =========== ===========================================
-field            top bits    lane bits
-================ =========== ===========================================
-bin ``k``        [16k+15:16k] same
-cluster address  [136:128]   [136:128]
-lane index       [139:137]   not present
-region class     [140]       [137]
-reserved         [255:141]   driven 0
-================ =========== ===========================================
+================ ============= ===========================================
+field            top bits      lane bits
+================ ============= ===========================================
+bin ``k``        [16k+15:16k]  same
+cluster address  [136:128]     [136:128]
+lane index       [139:137]     not present
+region class     [140]         [137]
+reserved         [255:141]     driven 0
+================ ============= ===========================================
 
 Arithmetic
 ----------

@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan of Caelum-SPB was reviewed against the requirements before design
+work began, by working concrete cases through it and recomputing its budgets.
+A second review of the plan then worked through the ports, registers and
+resets. Every fault below was shown with the failing case given, and the plan
+and Interface now carry each fix.
+
+The last column names the testbench run (``spb_lane_tb`` or ``spb_top_tb``
+with ``+test=NAME``) or the flow run that covers the case. "Planned" marks a
+run that has not landed yet.
+
+Design review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 8 30 25
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - At 16 columns the write of one record from W landed on edge 5, the edge
+       on which the next record of the same bank read the single-port SRAM.
+     - critical
+     - U drives the SRAM write on edge 4, W is only a forwarding copy, and
+       records enter the array on slot boundaries. Reads fall on 1, 5, 9 and
+       writes on 4, 8, 12.
+     - SRAM wrapper assertion in every run, ``spb_lane_tb +test=same_cluster``,
+       ``spb_lane_tb +test=same_bank`` (planned)
+   * - 2
+     - A registered ``spec_ready`` lost a spectrum on ready 1 then 0 and sent
+       one twice on 0 then 1. Dropping valid after each beat halved the drain
+       rate.
+     - critical
+     - ``spec_slice`` is a two-entry skid buffer whose output register
+       advances on the pin (333 ps for 142 enables), with the ready toward
+       the merge tree registered.
+     - ``spb_top_tb +test=spec_ready``, ``spb_top_tb +test=drain`` (planned)
+   * - 3
+     - A write to lane 2 was served by node 3 and passed on at hop 0, so
+       lanes 3 to 7 took it as well. A refused word was served by the next
+       node.
+     - major
+     - Every node passes every valid word with its hop count reduced by one,
+       the serving node included, so a served word leaves at hop 15.
+     - ``spb_top_tb +test=ring`` (planned)
+   * - 4
+     - With both resets at a 16-cycle minimum, the core left reset about
+       30 ns before the ring reset cleared the bridges' requests, and
+       performed a random access.
+     - major
+     - Each reset's minimum length is 80 ns, and both are asserted together
+       at power-up.
+     - ``spb_top_tb +test=reset_both`` from a random start, four-state reset
+       simulation (planned)
+   * - 5
+     - ``rec*_ready`` showed the slices' free space, so the slices took
+       records during the sweep and after a disable, and left reset two
+       cycles before the lane.
+     - major
+     - Both slices of a lane take its pipelined reset. Up to four records
+       wait there in order and a core reset discards them.
+     - ``spb_top_tb +test=reset_core``, ``spb_top_tb +test=disable`` (planned)
+   * - 6
+     - At 32 columns a one-cycle input gap brought two records of one bank
+       to R0 three cycles apart, so the second read on the first one's write
+       edge.
+     - major
+     - Records enter the array only on slot boundaries.
+     - ``spb_lane_tb +test=gaps`` at ``COLUMNS`` = 32 with the wrapper
+       assertion, a project test outside the signed-off bench (planned)
+   * - 7
+     - The kit's SRAM model ORs the write data into the stored word, so 3
+       plus 5 read back 11 and a clear left the old spectrum.
+     - major
+     - Our own model overwrites, allows one access per edge and returns
+       unknown data on a write edge. Both levels name it as the macro's
+       model.
+     - ``spb_lane_tb +test=sram_model``, seen to fail once against an OR-ing
+       model (planned)
+   * - 8
+     - The update's ban of SLVT flops would cost 18 to 20 ps on a path
+       between two of them, plus the added wire capacitance, against a 25 ps
+       margin.
+     - minor
+     - Flops, latches and clock gates are LVT from the first synthesis.
+       xp33 cells stay allowed until the update.
+     - count of SLVT sequential cells on the frozen databases (zero), SS
+       slack on the loop, SRAM pins and operand fan-out before and after the
+       update (planned)
+   * - 9
+     - A ring reset one or two cycles after a node served a read left the
+       old read data in place as if it were the answer.
+     - minor
+     - The read-data register has a valid flag that the ring reset clears.
+     - ``spb_top_tb +test=ring_reset``, a ring reset in each cycle of an
+       open read (planned)
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 8 30 25
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 10
+     - Loading a matrix on a running lane takes at least 64 ring cycles (896
+       core cycles), so about 224 records or more were unfolded with part
+       old and part new coefficients.
+     - major
+     - The guarantee covers single coefficients. A consistent load disables
+       the lane, polls ``idle`` (status bit 2) until its input and pipeline
+       are empty, loads and enables again.
+     - ``spb_top_tb +test=matrix_load`` (planned)
+   * - 11
+     - The plan did not say how a lane register read returns its data and
+       valid flag.
+     - major
+     - The ring node answers 0xF0 (read data) and 0xF1 (valid, bridge busy)
+       at once. Starting a read clears the flag, completion sets it and the
+       ring reset clears it.
+     - ``spb_top_tb +test=ring`` (planned)
+   * - 12
+     - Node 0 left ring reset two cycles before the lanes, so ring words sent
+       just after the reset were lost, some after taking effect.
+     - major
+     - Node 0 and the ring output register take the lanes' pipelined ring
+       reset. The first four edges ignore ``ring_in``, the fifth may take it
+       and the sixth does.
+     - ``spb_top_tb +test=ring_reset``, a word at each of the first six
+       edges (planned)
+   * - 13
+     - The plan gave ``rec*_ready`` low until the sweep ends and also slices
+       that take records during the sweep.
+     - minor
+     - ``rec*_ready`` is low only while the slices are in reset. Each lane's
+       slices then take up to four records before the sweep ends and the
+       lane is enabled, and a core reset discards them.
+     - ``spb_top_tb +test=reset_core`` (planned)
