@@ -259,6 +259,16 @@ and sends each synchronized reset through two pipeline registers to every
 lane, so all lanes leave reset on the same edge. Every ring register, node 0
 and the ring output register included, takes the pipelined ring reset.
 
+Assertion is synchronized as well, because no flop has an asynchronous reset.
+The top's own core logic (merge tree and output slice) is cleared at the
+fourth ``clk`` edge after ``rst_n`` falls, so ``spec_valid`` is low after it.
+``rec<n>_ready`` is low after the fifth edge, when the record slices and the
+lanes see their pipelined reset. Until then the block runs on, so a record can
+still be taken and a spectrum can still leave in those first cycles. Release
+takes the same number of edges. The ring registers are cleared at the fifth
+``ring_clk`` edge after ``ring_rst_n`` falls. Each count can be one edge
+longer, because the pins are sampled asynchronously.
+
 The minimum length of each reset is 80 ns, which is 8 ``ring_clk`` cycles
 and 112 ``clk`` cycles. That covers the ring reset's four register stages
 (40 ns plus one cycle of uncertainty) with room, so that when both resets are
