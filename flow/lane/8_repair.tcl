@@ -1,0 +1,16 @@
+source [file join [file dirname [info script]] .. common flow.tcl]
+
+load_stage 7_scan_stitch
+set_dont_use $::env(DONT_USE_CELLS)
+check_constraints
+
+# REPAIR
+# Placed timing is read with ideal clocks, the SDC's uncertainty and
+# derates. repair_design also builds the scan_en tree.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+report_worst_slack -max
+report_tns
+save_stage 8_repair
