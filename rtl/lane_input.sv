@@ -17,11 +17,15 @@ module lane_input (
   logic [106:0] tail;
   logic [1:0]   count;
   logic [1:0]   count_next;
+  logic         ready_register;
   logic         head_load;
   logic         tail_load;
   logic         head_clk;
   logic         tail_clk;
 
+  // The ready flop still holds its last value at the edge that first samples
+  // the reset, so the reset masks it to take no record inside the reset.
+  assign rec_ready = ready_register & rst_n;
   assign push = rec_valid & rec_ready;
   assign count = {tail_valid, head_valid ^ tail_valid};
   assign count_next = count + {1'b0, push} - {1'b0, pop};
@@ -31,11 +35,11 @@ module lane_input (
     if (!rst_n) begin
       head_valid <= 1'b0;
       tail_valid <= 1'b0;
-      rec_ready <= 1'b0;
+      ready_register <= 1'b0;
     end else begin
       head_valid <= (count_next != 2'd0);
       tail_valid <= (count_next == 2'd2);
-      rec_ready <= accept & (count_next != 2'd2);
+      ready_register <= accept & (count_next != 2'd2);
     end
   end
 
