@@ -1,0 +1,85 @@
+include = "signoff/spb_lane.limits.toml"
+design = "designs/spb_lane.json"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# The benches must tell an SRAM model that merges writes from one that
+# overwrites (the kit's model merges).
+[[fault]]
+patch = "tests/cases/faults/ram_merges_writes.patch"
+fails = "bench:run/test=back_to_back"
+
+[files]
+synth = "build/spb_lane/synth/spb_lane.v"
+def = "build/spb_lane/9_detail_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spb_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spb_lane.shift.sdc"]
+
+# Scan is stitched after placement, so the RTL leaves the chains open.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# PORT BUDGETS
+# The lane's own budgets, derived in constraints/spb_lane.func.sdc from the
+# top's record slice beside each lane and its merge tree.
+[[timing.port]]
+name = ["rec_valid", "rec_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["rec_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["spec_valid", "spec_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["spec_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = ["rst_n", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["ring_in*", "ring_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["ring_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
