@@ -8,8 +8,9 @@ resets. Every fault below was shown with the failing case given, and the plan
 and Interface now carry each fix.
 
 The last column names the testbench run (``spb_lane_tb`` or ``spb_top_tb``
-with ``+test=NAME``) or the flow run that covers the case. "Planned" marks a
-run that has not landed yet.
+with ``+test=NAME``) or the flow run that covers the case. Every bench run
+passes at both levels in the sign-off command's bench check and in
+``make sim-lane sim-top``. "Planned" marks a run that has not landed yet.
 
 Design review of the plan
 -------------------------
@@ -30,8 +31,9 @@ Design review of the plan
      - U drives the SRAM write on edge 4, W is only a forwarding copy, and
        records enter the array on slot boundaries. Reads fall on 1, 5, 9 and
        writes on 4, 8, 12.
-     - SRAM wrapper assertion in every run, ``spb_lane_tb +test=same_cluster``,
-       ``spb_lane_tb +test=same_bank`` (planned)
+     - SRAM wrapper assertion in every run, ``+test=back_to_back`` at both
+       levels, ``spb_lane_tb +test=gaps``; ``make sim-columns`` repeats them
+       at 16 columns
    * - 2
      - A registered ``spec_ready`` lost a spectrum on ready 1 then 0 and sent
        one twice on 0 then 1. Dropping valid after each beat halved the drain
@@ -40,7 +42,8 @@ Design review of the plan
      - ``spec_slice`` is a two-entry skid buffer whose output register
        advances on the pin (333 ps for 142 enables), with the ready toward
        the merge tree registered.
-     - ``spb_top_tb +test=spec_ready``, ``spb_top_tb +test=drain`` (planned)
+     - ``+test=spec_ready`` at both levels; ``spb_top_tb +test=workload``
+       measures the drain at 1000 records per kcycle
    * - 3
      - A write to lane 2 was served by node 3 and passed on at hop 0, so
        lanes 3 to 7 took it as well. A refused word was served by the next
@@ -48,7 +51,8 @@ Design review of the plan
      - major
      - Every node passes every valid word with its hop count reduced by one,
        the serving node included, so a served word leaves at hop 15.
-     - ``spb_top_tb +test=ring`` (planned)
+     - ``spb_top_tb +test=ring``: one address written in all eight lanes,
+       then two writes per lane in consecutive ring cycles
    * - 4
      - With both resets at a 16-cycle minimum, the core left reset about
        30 ns before the ring reset cleared the bridges' requests, and
@@ -56,8 +60,10 @@ Design review of the plan
      - major
      - Each reset's minimum length is 80 ns, and both are asserted together
        at power-up.
-     - ``spb_top_tb +test=reset_both`` from a random start, four-state reset
-       simulation (planned)
+     - ``+test=both_resets`` at both levels, at ten offsets of a bridge
+       transfer and from random starts (``make sim-top``,
+       ``make sim-top-poppy``); ``+test=unknown_start`` and
+       ``make sim-reset`` (four states)
    * - 5
      - ``rec*_ready`` showed the slices' free space, so the slices took
        records during the sweep and after a disable, and left reset two
@@ -65,15 +71,17 @@ Design review of the plan
      - major
      - Both slices of a lane take its pipelined reset. Up to four records
        wait there in order and a core reset discards them.
-     - ``spb_top_tb +test=reset_core``, ``spb_top_tb +test=disable`` (planned)
+     - ``spb_top_tb +test=core_reset``, ``+test=disable`` at both levels
    * - 6
      - At 32 columns a one-cycle input gap brought two records of one bank
        to R0 three cycles apart, so the second read on the first one's write
        edge.
      - major
      - Records enter the array only on slot boundaries.
-     - ``spb_lane_tb +test=gaps`` at ``COLUMNS`` = 32 with the wrapper
-       assertion, a project test outside the signed-off bench (planned)
+     - ``spb_lane_tb +test=gaps`` with the wrapper assertion. ``COLUMNS`` is
+       32 after trial synthesis, so the signed-off bench runs it; the
+       harness of ``make sim-columns`` runs it outside that bench at 32 and
+       16 columns
    * - 7
      - The kit's SRAM model ORs the write data into the stored word, so 3
        plus 5 read back 11 and a clear left the old spectrum.
@@ -81,8 +89,9 @@ Design review of the plan
      - Our own model overwrites, allows one access per edge and returns
        unknown data on a write edge. Both levels name it as the macro's
        model.
-     - ``spb_lane_tb +test=sram_model``, seen to fail once against an OR-ing
-       model (planned)
+     - ``spb_lane_tb +test=back_to_back`` (3 then 8, and zero at all 512
+       clusters after the sweep), which fails against an OR-ing model
+       (the sign-off fault ``ram_merges_writes``)
    * - 8
      - The update's ban of SLVT flops would cost 18 to 20 ps on a path
        between two of them, plus the added wire capacitance, against a 25 ps
@@ -90,16 +99,16 @@ Design review of the plan
      - minor
      - Flops, latches and clock gates are LVT from the first synthesis.
        xp33 cells stay allowed until the update.
-     - count of SLVT sequential cells on the frozen databases (zero), SS
-       slack on the loop, SRAM pins and operand fan-out before and after the
-       update (planned)
+     - no SLVT sequential cell at placement of either level (synthesis
+       uses LVT cells alone); SS slack of the loop, SRAM pins and operand
+       fan-out before and after the update (planned)
    * - 9
      - A ring reset one or two cycles after a node served a read left the
        old read data in place as if it were the answer.
      - minor
      - The read-data register has a valid flag that the ring reset clears.
-     - ``spb_top_tb +test=ring_reset``, a ring reset in each cycle of an
-       open read (planned)
+     - ``+test=ring_reset`` at both levels, a ring reset in each of twelve
+       cycles of an open read
 
 Second review of the plan
 -------------------------
@@ -121,7 +130,8 @@ Second review of the plan
      - The guarantee covers single coefficients. A consistent load disables
        the lane, polls ``idle`` (status bit 2) until its input and pipeline
        are empty, loads and enables again.
-     - ``spb_top_tb +test=matrix_load`` (planned)
+     - ``+test=coefficients`` at both levels: single writes in flight and
+       whole matrices loaded by the disable and poll sequence
    * - 11
      - The plan did not say how a lane register read returns its data and
        valid flag.
@@ -129,7 +139,7 @@ Second review of the plan
      - The ring node answers 0xF0 (read data) and 0xF1 (valid, bridge busy)
        at once. Starting a read clears the flag, completion sets it and the
        ring reset clears it.
-     - ``spb_top_tb +test=ring`` (planned)
+     - ``+test=ring`` at both levels
    * - 12
      - Node 0 left ring reset two cycles before the lanes, so ring words sent
        just after the reset were lost, some after taking effect.
@@ -137,8 +147,8 @@ Second review of the plan
      - Node 0 and the ring output register take the lanes' pipelined ring
        reset. The first four edges ignore ``ring_in``, the fifth may take it
        and the sixth does.
-     - ``spb_top_tb +test=ring_reset``, a word at each of the first six
-       edges (planned)
+     - ``spb_top_tb +test=ring_reset``, a word at each of the first eight
+       edges after the release
    * - 13
      - The plan gave ``rec*_ready`` low until the sweep ends and also slices
        that take records during the sweep.
@@ -146,4 +156,5 @@ Second review of the plan
      - ``rec*_ready`` is low only while the slices are in reset. Each lane's
        slices then take up to four records before the sweep ends and the
        lane is enabled, and a core reset discards them.
-     - ``spb_top_tb +test=reset_core`` (planned)
+     - ``spb_top_tb +test=core_reset``: exactly four records taken during
+       the sweep and processed in order

@@ -126,14 +126,16 @@ once it accepts. A core reset discards them.
 A lane accepts a record from its slices only while it is enabled and its
 clear sweep has ended. The lane's own input holds up to two records. Each
 record enters the multiplier array on a slot boundary, once every 64/COLUMNS
-cycles (four at 16 columns) counted from the end of the lane's reset, so the
-lane takes one record every four cycles while its spectra can leave.
+cycles counted from the end of the lane's reset. With ``COLUMNS`` = 32 that is
+every two cycles, so the lane takes one record every two cycles while its
+spectra can leave.
 
 A last-subframe record enters the array only after it has reserved an entry in
 the lane's spectrum queue (eight entries). A full queue therefore holds
 records at the array entry and, once the lane's input is full, holds
-``rec<n>_ready`` low through the slices. Records that do not close a view are
-never held by the output.
+``rec<n>_ready`` low through the slices. A record that does not close a view
+waits only behind a last-subframe record that waits for an entry, so that the
+arrival order is kept.
 
 Disabling a lane stops it accepting records. Records already inside the lane
 are still processed and their spectra emitted.
@@ -185,7 +187,7 @@ general. A word with a hop count above 8 is not served by any node.
 
 A served word keeps its address and write bit. Its data field carries the
 register's value for a read that the node answers at once (node 0, and the
-lane's addresses 0xF0 and 0xF1), and is unchanged otherwise.
+lane's addresses 0xF0 to 0xFF), and is unchanged otherwise.
 
 Node 0 registers
 ~~~~~~~~~~~~~~~~
@@ -214,7 +216,7 @@ address   access contents
 0x40-0x7F RW     edge matrix ``M[j][i]`` at ``0x40 + 8j + i``, data [9:0]
 0x80      RW     control: bit 0 enables the lane; cleared by the core reset
 0x81      R      status: bit 0 enable, bit 1 clear sweep running, bit 2 idle,
-                 bit 3 spectrum queue empty
+                 bit 3 spectrum queue empty and no entry reserved
 0x82-0xEF R      0; writes are ignored
 0xF0      R      read data of the last completed bridge read
 0xF1      R      read status: bit 0 read data valid, bit 1 bridge busy
@@ -322,8 +324,9 @@ Requests that meet
 =============================================== ===============================================
 case                                            outcome
 =============================================== ===============================================
-two records for one cluster in consecutive      both updates counted, in order; at 16 columns
-slots                                           the second reads after the first one's write
+two records for one cluster in consecutive      both updates counted, in order; at 32 columns
+slots                                           the second takes the first one's result from
+                                                the forwarding register
 two records for one bank                        both processed at full rate
 coefficient write while records are in flight   each record sees the old or the new value;
                                                 which records is free within the bridge latency

@@ -16,8 +16,8 @@ seen at the ports and registers is specified in Interface. This note is the
 plan behind it.
 
 Figures for the design in this note are planned or estimated, and figures
-for cells and macros are read from the kit's views. No level has been
-synthesized or placed yet, so no figure here is measured.
+for cells and macros are read from the kit's views, unless a run is named.
+Measured results stand in the runs and the README.
 
 ==================================== =========================================
 item                                 planned
@@ -26,7 +26,8 @@ lanes                                8 instances of ``spb_lane``
 cells                                38,000 per lane, 27,000 of the top's own,
                                      about 331,000 in all
 SRAM macros                          4 ``fakeram_256x64`` per lane, 32 in all
-multiplier columns (``COLUMNS``)     16 per lane, 4 to 32 allowed
+multiplier columns (``COLUMNS``)     32 per lane after trial synthesis
+                                     (planned 16, 4 to 32 allowed)
 record rate                          one per lane every 4 cycles, 2 per cycle
                                      for the block, 1 per cycle while draining
 clusters                             512 per lane
@@ -128,7 +129,11 @@ COLUMNS   slot         multipliers, lane/block  lane rate    block rate
 32        2 cycles     32 / 256                 1/2          4 per cycle
 ========= ============ ======================== ============ ===================
 
-The planned value is 16, and trial synthesis may move it within 4 to 32.
+The planned value was 16, and trial synthesis may move it within 4 to 32
+to come nearest the lane estimate of 38,000 cells. Trial synthesis at SS in
+LVT cells gave 19,531 cells at 16 columns and 28,071 at 32, so ``COLUMNS`` is
+32. A record then takes two cycles, the forwarding path from W is built, and
+the lane's rate doubles while the output rate stays one spectrum per cycle.
 
 Each energy bin fans out to eight multipliers. Each multiplier input selects
 its coefficient from 2 x 64/``COLUMNS`` candidates, by phase and by region
@@ -262,15 +267,15 @@ records at the array entry and, through the input and the slices, holds
 Throughput
 ----------
 
-A lane takes one record per slot, four cycles at 16 columns, and eight lanes
-take two records per cycle. The merge tree and the output carry one spectrum
+A lane takes one record per slot, two cycles at 32 columns (four at the
+planned 16), and eight lanes take four records per cycle (two at 16). The merge tree and the output carry one spectrum
 per cycle. When every record closes its view, every record produces a
 spectrum, so the block then takes one record per cycle. Each lane gets at
 least one output slot in eight, half its own rate, and its queue and input
 fill until ``rec_ready`` throttles it.
 
 The sustained testbench run measures these rates. Its minimums are 1% below
-the planned rates.
+the rates planned at 16 columns, and they hold at 32 with room.
 
 =============================================== ============ ===================
 run                                             planned      minimum
