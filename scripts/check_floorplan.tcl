@@ -279,8 +279,9 @@ if {$lane ne ""} {
   set lane_height [$die dy]
 
   # UTILIZATION
-  # The lane starts at 63% of its core: the synthesized cells and the SRAMs
-  # over the rows' area, before scan, taps and repair.
+  # The lane starts at 63% of its core: the synthesized cells, each flop
+  # counted as the scan flop that replaces it after the floorplan, and the
+  # SRAMs over the rows' area, before taps and repair.
   check "lane utilization" {
     read_lef [lindex $lefs 0]
     foreach lef [lrange $lefs 1 end] { read_lef $lef }
@@ -288,8 +289,12 @@ if {$lane ne ""} {
     link_design spb_lane
     set cells 0.0
     set macros 0.0
+    set db [ord::get_db]
     foreach inst [[ord::get_db_block] getInsts] {
       set master [$inst getMaster]
+      if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_L$} [$master getName] -> drive]} {
+        set master [$db findMaster SDFHx${drive}_ASAP7_75t_L]
+      }
       set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
       if {[$master isBlock]} {
         set macros [expr {$macros + $area}]
@@ -307,7 +312,7 @@ if {$lane ne ""} {
                          ([tcl::mathfunc::max {*}[lmap b $core_box {lindex $b 3}]] - [tcl::mathfunc::min {*}[lmap b $core_box {lindex $b 1}]]) / $dbu / $dbu}]
     set share [expr {100.0 * ($cells + $macros) / $core_area}]
     result [expr {abs($share - $lane_start_utilization) <= $lane_utilization_tolerance}] "lane utilization" \
-      [format "synthesized cells (%.0f um2) and SRAMs (%.0f um2) take %.1f%% of the %.0f um2 core (target %.0f%%)" \
+      [format "synthesized cells as scan flops (%.0f um2) and SRAMs (%.0f um2) take %.1f%% of the %.0f um2 core (target %.0f%%)" \
         $cells $macros $share $core_area $lane_start_utilization]
   }
 
