@@ -52,10 +52,15 @@ set_input_delay {*}$core -max 360 [get_ports spec_ready]
 set_input_delay {*}$core -min 0 [get_ports spec_ready]
 
 # CLK: RESET AND SCAN
-# rst_n comes from the last register of the lane's reset pipeline in the
-# hub, up to 400 um away (60 ps, 220 ps of wire, 20 ps of margin). The scan
-# ports and scan_en take the same budget on their chains' clocks.
-set core_control [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+# rst_n masks rec_ready without a register, so the last register of the
+# lane's reset pipeline must stand beside the lane, where its other load,
+# the lane's record slice, also is: 60 ps to the output, 60 ps of wire and
+# 30 ps of margin (150 ps). That leaves 193 ps for the mask inside the lane.
+# scan_en and the scan inputs come from the hub, up to 400 um away (60 ps,
+# 220 ps of wire, 20 ps of margin).
+set_input_delay {*}$core -max 150 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set core_control [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core -max 300 $core_control
 set_input_delay {*}$core -min 0 $core_control
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]

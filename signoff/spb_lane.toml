@@ -13,7 +13,8 @@ fails = "bench:run/test=back_to_back"
 
 [files]
 synth = "build/spb_lane/synth/spb_lane.v"
-def = "build/spb_lane/9_detail_place.def"
+def = "build/spb_lane/14_finish.def"
+gds = "build/spb_lane/spb_lane.gds"
 
 [[mode]]
 name = "func"
@@ -29,6 +30,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# CROSSINGS
+# The ring bridge is a four-phase handshake between ring_clk and clk.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request"]
+stages = 3
+reason = "the ring side's request, taken into clk by three flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.acknowledge"]
+stages = 2
+reason = "the core's acknowledge, taken into ring_clk by two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.holding_address", "u_bridge.holding_data", "u_bridge.holding_write"]
+reason = "the holding register is loaded before the request rises and stays until the acknowledge returns; clk reads it only in the access cycle that the request synchronizer starts"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.core_data"]
+to = ["u_bridge.read_data"]
+reason = "core_data stays while the acknowledge is high; ring_clk loads read_data only on completion, which the acknowledge synchronizer gives"
 
 # PORT BUDGETS
 # The lane's own budgets, derived in constraints/spb_lane.func.sdc from the
@@ -54,7 +80,12 @@ modes = ["func"]
 input_ns = [0.0, 0.36]
 
 [[timing.port]]
-name = ["rst_n", "scan_en", "scan_in*"]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.15]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.3]
 
