@@ -12,11 +12,14 @@ run                             stage reached WNS (ps) TNS (ps) hold (ps) overfl
 lane-01 (16 columns)            placement     +43.7    0        n/a       n/a          n/a   114.048 x 86.4 um, 64.3%
 lane-01 (32 columns, blockage)  placement     -270.2   n/a      n/a       n/a          n/a   139.536 x 86.4 um
 lane-01 (32 columns)            placement     +35.1    0        n/a       1 track      n/a   139.536 x 86.4 um, 64.4%
+lane-01 (reset mask, 300 ps)    placement     -29.1    -29.1    n/a       n/a          n/a   139.536 x 86.4 um
+lane-01 (reset mask, 150 ps)    placement     +28.6    0        n/a       n/a          n/a   139.536 x 86.4 um, 64.2%
 top-01                          floorplan     n/a      n/a      n/a       n/a          n/a   L of 113,111 um2
 top-02 (platform wire estimate) placement     -80.0    -150.7   n/a       n/a          n/a   250.992 x 589.680 um
 top-02 (M4/M7 wire estimate)    placement     +58.9    0        +15       n/a          n/a   250.992 x 589.680 um
 top-03                          power grid    n/a      n/a      n/a       n/a          n/a   250.992 x 589.680 um
 top-04 (32-column lane)         placement     +34.3    0        +14.8     n/a          n/a   301.968 x 589.680 um, 73.8%
+top-04 (lane with reset mask)   placement     +70.7    0        +15.0     n/a          n/a   301.968 x 589.680 um, 73.8%
 =============================== ============= ======== ======== ========= ============ ===== ===========================
 
 No level has a clock tree or a routed database yet, so no DRC count exists.

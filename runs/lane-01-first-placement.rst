@@ -91,3 +91,35 @@ Not run
 Clock tree synthesis, hold repair, routing and shift-mode timing in the flow
 are not run yet, so all figures rest on ideal clocks and placement
 parasitics. The SRAM figures rest on its typical-only view and are estimates.
+
+Reset mask on rec_ready
+-----------------------
+
+The lane bench found that ``rec_ready``, a register, was still high at the
+edge that first sampled ``rst_n`` low, so the lane took a record inside its
+reset. The RTL now masks ``rec_ready`` with ``rst_n``. With ``rst_n``
+budgeted at 300 ps (a reset register in the hub) the new feedthrough missed:
+
+.. code-block:: text
+
+   Startpoint: rst_n (input port clocked by clk)
+   Endpoint: rec_ready (output port clocked by clk)
+                         300.0  300.0 ^ input external delay
+        1   13.4   51.0   41.4  358.3 ^ _33794_/Y (AND2x4_ASAP7_75t_L)
+                        -350.0  343.0   output external delay
+                                -29.1   slack (VIOLATED)
+
+The last register of each lane's reset pipeline also drives the lane's own
+record slice, so it stands beside the lane. The ``rst_n`` budget is now
+150 ps, and the top times the path through the lane's view.
+
+======================== ============ ============
+figure (ps)              300 ps       150 ps
+======================== ============ ============
+WNS                      -29.1        +28.6
+accumulator loop         n/a          +101.8
+SRAM inputs              n/a          +458.9
+SRAM outputs             n/a          +343.0
+operand fan-out          n/a          +28.6
+top WNS with these views n/a          +70.7
+======================== ============ ============
