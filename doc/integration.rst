@@ -222,28 +222,31 @@ Hand-off views
 The block is handed over as its frozen design and as the same design after
 the kit update. The updated views are the ones to integrate.
 
-========== ============================================ =========================
-view       contents                                     make target
-========== ============================================ =========================
-GDS        layout of ``spb_top`` with the lanes merged  ``make gds``
-           in, and of ``spb_lane``
-LEF        abstract with outline, pins and obstructions ``make lef``
-Liberty    timing at SS, TT and FF                      ``make liberty``
-netlist    routed netlist with scan                     ``make netlist``
-SPEF       parasitics at each extraction corner         ``make spef``
-SDC        constraints for ``func`` and ``shift``       ``make sdc``
-========== ============================================ =========================
+========== ============================================ ==============================
+view       contents                                     where it is built
+========== ============================================ ==============================
+LEF        lane abstract with outline, pins and         ``make lane-views``
+           obstructions                                 (``build/spb_lane/views``)
+Liberty    lane timing at SS, TT and FF, each written   ``make lane-views``
+           with its corner alone
+netlist    placed netlists with scan of both levels     ``make lane-place top-place``
+SDC        constraints for ``func`` and ``shift``       ``constraints/`` (committed)
+GDS        merged layouts of both levels                not built yet
+SPEF       parasitics at each extraction corner         not built yet
+========== ============================================ ==============================
 
-``make views`` builds all of them for both levels.
+The views come from placed layouts with ideal clocks until the levels are
+routed.
 
 Not yet signed off
 ------------------
 
-No level has been synthesized, placed or signed off yet, and no figure in
-these notes is measured. In particular:
+Both levels are synthesized and placed, and neither is routed or signed
+off. In particular:
 
-- the outline and pin positions are first estimates, and the LEF view will
-  replace them,
+- the outlines and pin positions are those of the placed levels (lane
+  139.536 x 86.4 um, the L's bounding box 301.968 x 589.680 um) and are not
+  frozen yet,
 - the timing of every path to or from an SRAM rests on the kit's single
   typical SRAM model and stays an estimate after sign-off,
 - the IR drop rests on 2.5 mW per SRAM macro and on the activity of the
