@@ -64,7 +64,7 @@ define sim_runs
 	exit $$failed
 endef
 
-.PHONY: sim-lane sim-top sim-lane-poppy sim-top-poppy sim-columns sim-reset
+.PHONY: sim-lane sim-top sim-lane-fourstate sim-top-fourstate sim-columns sim-reset
 
 sim-lane: $(SIM_BUILD)/lane/bench
 	$(call sim_runs,spb_lane,$< $(SIM_VERILATOR_RUN),$(SIM_BUILD)/lane/runs)
@@ -81,10 +81,10 @@ $(SIM_BUILD)/%.f: designs/%.json $(SIM_CELLS)
 	@mkdir -p $(@D)
 	python3 -c 'import json; d = json.load(open("$<")); print("\n".join(["$(SIM_CELLS)", "$(SIM_RAM_MODEL)"] + d["files"] + d["bench"]["files"]))' > $@
 
-sim-lane-poppy: $(SIM_BUILD)/spb_lane.f
+sim-lane-fourstate: $(SIM_BUILD)/spb_lane.f
 	$(call sim_runs,spb_lane,poppy sim -f $< --top spb_lane_tb --seed $(SIM_SEED) $(SIM_POPPY_RANDOM) --two-state-module spb_lane,$(SIM_BUILD)/lane/poppy)
 
-sim-top-poppy: $(SIM_BUILD)/spb_top.f
+sim-top-fourstate: $(SIM_BUILD)/spb_top.f
 	$(call sim_runs,spb_top,poppy sim -f $< --top spb_top_tb --seed $(SIM_SEED) $(SIM_POPPY_RANDOM) --two-state-module spb_top,$(SIM_BUILD)/top/poppy)
 
 # LANE AT OTHER COLUMN COUNTS
@@ -113,3 +113,70 @@ sim-reset: $(SIM_BUILD)/spb_top.f $(SIM_BUILD)/spb_lane.f
 	  > $(SIM_BUILD)/reset/top.log 2>&1; grep -h '^ERROR\|^BENCH' $(SIM_BUILD)/reset/top.log; grep -q '^BENCH PASS$$' $(SIM_BUILD)/reset/top.log
 	poppy sim -f $(SIM_BUILD)/spb_lane.f --top spb_lane_tb --seed $(SIM_SEED) +test=unknown_start +period_ns=$(SIM_PERIOD_NS) \
 	  > $(SIM_BUILD)/reset/lane.log 2>&1; grep -h '^ERROR\|^BENCH' $(SIM_BUILD)/reset/lane.log; grep -q '^BENCH PASS$$' $(SIM_BUILD)/reset/lane.log
+
+# SCAN SHIFT
+# The last netlist of each level shifts a random pattern through every
+# chain with scan_en high. Cell models are renamed copies of the kit's RVT
+# models, made at run time. The expected length and inversion of each chain
+# come from a walk of SCAN_*_REFERENCE, which is the simulated netlist
+# unless a test gives a damaged copy to simulate. Netlists and the lane's
+# chain report are copied first, because the layout runs may rewrite them.
+SCAN_BUILD := $(BUILD)/verification/scan
+SCAN_KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+last_netlist = $(shell ls $(BUILD)/$(1) 2>/dev/null | grep -E '^[0-9]+_[a-z_]+\.v$$' | sort -n | tail -1 | sed 's|^|$(BUILD)/$(1)/|')
+SCAN_LANE_NETLIST ?= $(call last_netlist,spb_lane)
+SCAN_TOP_NETLIST ?= $(call last_netlist,spb_top)
+SCAN_LANE_REFERENCE ?= $(SCAN_LANE_NETLIST)
+SCAN_TOP_REFERENCE ?= $(SCAN_TOP_NETLIST)
+SCAN_LANE_REPORT ?= $(BUILD)/spb_lane/reports/scan_chains.txt
+SCAN_POPPY := poppy sim -nospecify --threads $(SIM_JOBS) --seed $(SIM_SEED)
+
+# $(1) name, $(2) triples of simulated netlist, reference netlist and module
+define scan_snapshot
+	@mkdir -p $(SCAN_BUILD)/$(1)
+	@test -n "$(SCAN_LANE_NETLIST)" || { echo "no netlist of spb_lane"; exit 1; }
+	@set -e; set -- $(2); while [ $$# -gt 0 ]; do cp $$1 $(SCAN_BUILD)/$(1)/$$3.v; cp $$2 $(SCAN_BUILD)/$(1)/$$3.reference.v; \
+	  echo "$$3: $$1 (reference $$2)"; shift 3; done
+	cp $(SCAN_LANE_REPORT) $(SCAN_BUILD)/$(1)/spb_lane.scan_chains.txt
+	python3 scripts/cell_models.py --kit $(SCAN_KIT_MODELS) --output $(SCAN_BUILD)/$(1)/cells.v $(SCAN_BUILD)/$(1)/spb_*[a-z].v
+endef
+
+# $(1) name, $(2) simulator sources, $(3) bench top
+define scan_shift
+	@start=$$(date +%s); \
+	$(SCAN_POPPY) $(SCAN_BUILD)/$(1)/cells.v $(SIM_RAM_MODEL) $(2) tb/scan_shift_bench.sv tb/$(3).sv --top $(3) \
+	  $$(awk 'NR > 1 { printf "+length%d=%d +invert%d=%d ", $$1, $$2, $$1, $$3 }' $(SCAN_BUILD)/$(1)/chains.txt) \
+	  > $(SCAN_BUILD)/$(1)/shift.log 2>&1; status=$$?; \
+	grep -h '^chain\|^ERROR\|^BENCH\|rror' $(SCAN_BUILD)/$(1)/shift.log | head -40; \
+	echo "$(1): shift simulation $$(( $$(date +%s) - start )) s, exit $$status"; \
+	test $$status -eq 0 && grep -q '^BENCH PASS$$' $(SCAN_BUILD)/$(1)/shift.log
+endef
+
+.PHONY: sim-scan-lane sim-scan-top sim-scan-broken
+
+sim-scan-lane:
+	$(call scan_snapshot,lane,$(SCAN_LANE_NETLIST) $(SCAN_LANE_REFERENCE) spb_lane)
+	python3 scripts/scan_trace.py --module spb_lane --report $(SCAN_BUILD)/lane/spb_lane.scan_chains.txt \
+	  $(SCAN_BUILD)/lane/spb_lane.reference.v > $(SCAN_BUILD)/lane/chains.txt
+	$(call scan_shift,lane,$(SCAN_BUILD)/lane/spb_lane.v,spb_lane_scan_tb)
+
+sim-scan-top:
+	@test -n "$(SCAN_TOP_NETLIST)" || { echo "no netlist of spb_top"; exit 1; }
+	$(call scan_snapshot,top,$(SCAN_LANE_NETLIST) $(SCAN_LANE_REFERENCE) spb_lane $(SCAN_TOP_NETLIST) $(SCAN_TOP_REFERENCE) spb_top)
+	python3 scripts/scan_trace.py --module spb_lane --report $(SCAN_BUILD)/top/spb_lane.scan_chains.txt \
+	  $(SCAN_BUILD)/top/spb_lane.reference.v > /dev/null
+	python3 scripts/scan_trace.py --module spb_top --macro spb_lane $(SCAN_BUILD)/top/spb_lane.reference.v \
+	  $(SCAN_BUILD)/top/spb_top.reference.v > $(SCAN_BUILD)/top/chains.txt
+	$(call scan_shift,top,$(SCAN_BUILD)/top/spb_lane.v $(SCAN_BUILD)/top/spb_top.v,spb_top_scan_tb)
+
+# Two damaged copies of the lane must fail the shift: one with a flop taken
+# off its chain, and one with a ring_clk flop moved onto clk.
+sim-scan-broken:
+	@mkdir -p $(SCAN_BUILD)/broken
+	python3 tests/cases/scan_link_broken.py $(SCAN_LANE_NETLIST) $(SCAN_BUILD)/broken/spb_lane_link.v
+	python3 tests/cases/scan_wrong_clock.py $(SCAN_LANE_NETLIST) $(SCAN_BUILD)/broken/spb_lane_clock.v
+	@for fault in link clock; do \
+	  if $(MAKE) --no-print-directory sim-scan-lane SCAN_BUILD=$(SCAN_BUILD)/broken/$$fault \
+	       SCAN_LANE_NETLIST=$(SCAN_BUILD)/broken/spb_lane_$$fault.v SCAN_LANE_REFERENCE=$(SCAN_LANE_NETLIST); \
+	  then echo "the lane with a broken $$fault passed"; exit 1; else echo "the lane with a broken $$fault failed, as it must"; fi; \
+	done
