@@ -8,21 +8,35 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 BUILD := build
 
 include tools/flow.mk
--include tools/sim.mk
+include tools/sim.mk
 include flow/lane.mk
--include flow/top.mk
+include flow/top.mk
+include scripts/checks.mk
 
 .PHONY: help clean FORCE
 FORCE:
 
 help:
-	@echo "lane-synth     synthesis of spb_lane"
-	@echo "lane-place     spb_lane from floorplan to detailed placement"
-	@echo "lane-views     abstract LEF and SS, TT and FF Liberty of spb_lane"
-	@echo "lane-picture   picture of the placed spb_lane"
-	@echo "lane-early     sign-off's early checks on the placed spb_lane"
-	@echo "lane-equivalence   equivalence of the last spb_lane netlist with the RTL"
-	@echo "clean          remove every build result"
+	@echo "lane-synth          synthesis of spb_lane"
+	@echo "lane-place          spb_lane from floorplan to detailed placement"
+	@echo "lane-views          abstract LEF and SS, TT and FF Liberty of spb_lane"
+	@echo "lane-picture        picture of the placed spb_lane"
+	@echo "lane-early          sign-off's early checks on the placed spb_lane"
+	@echo "lane-equivalence    equivalence of the last spb_lane netlist with the RTL"
+	@echo "top-synth           synthesis of spb_top with the lanes as macros"
+	@echo "top-place           spb_top from floorplan to detailed placement"
+	@echo "top-picture         picture of the placed spb_top"
+	@echo "top-early           sign-off's early checks on the placed spb_top"
+	@echo "top-equivalence     equivalence of the last spb_top netlist with the RTL"
+	@echo "top-check-floorplan floorplan and scan targets of both levels"
+	@echo "top-check-floorplan-bad  the same check on a faulty layout, which must fail"
+	@echo "sim-lane, sim-top   each level's bench from random register values"
+	@echo "sim-lane-fourstate, sim-top-fourstate  the benches in four states"
+	@echo "sim-columns         the lane at 32 and 16 columns outside the signed-off bench"
+	@echo "sim-reset           four-state check that no control output is unknown after reset"
+	@echo "sim-scan-lane, sim-scan-top  scan shift through every chain"
+	@echo "check-vt            SLVT share and the kit update's banned cells"
+	@echo "clean               remove every build result"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -62,7 +62,7 @@ Design review of the plan
        at power-up.
      - ``+test=both_resets`` at both levels, at ten offsets of a bridge
        transfer and from random starts (``make sim-top``,
-       ``make sim-top-poppy``); ``+test=unknown_start`` and
+       ``make sim-top-fourstate``); ``+test=unknown_start`` and
        ``make sim-reset`` (four states)
    * - 5
      - ``rec*_ready`` showed the slices' free space, so the slices took
