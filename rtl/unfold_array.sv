@@ -13,6 +13,7 @@ module unfold_array #(
 );
 
   localparam int PHASE_BITS = $clog2(64 / COLUMNS);
+  localparam int COLUMN_BITS = $clog2(COLUMNS);
 
   // OPERAND SELECT
   // Each column keeps its own copy of its bin, so one register drives only
@@ -41,7 +42,7 @@ module unfold_array #(
     operand_phase <= phase;
     for (int c = 0; c < COLUMNS; c++) begin
       logic [2:0] bin;
-      bin = 3'((int'(phase) * COLUMNS + c) / 8);
+      bin = 3'(((6'(phase) << COLUMN_BITS) | 6'(c)) >> 3);
       operand[c] <= energy[bin];
     end
   end
@@ -128,10 +129,12 @@ module unfold_array #(
       active = 1'b0;
       restart = 1'b0;
       for (int c = 0; c < COLUMNS; c++) begin
-        if ((int'(product_phase) * COLUMNS + c) % 8 == j) begin
+        logic [5:0] index;
+        index = (6'(product_phase) << COLUMN_BITS) | 6'(c);
+        if (index[2:0] == 3'(j)) begin
           sum = sum + 25'(product[c]);
           active = 1'b1;
-          restart = restart | ((int'(product_phase) * COLUMNS + c) / 8 == 0);
+          restart = restart | (index[5:3] == 3'd0);
         end
       end
       if (active) begin
