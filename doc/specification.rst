@@ -433,6 +433,13 @@ The first outline is about 123 x 90 um. The height follows from two SRAMs
 stacked in a column (84 um) and a few rows around them. The first synthesis
 sets the real outline from its own cell count.
 
+At 32 columns synthesis gives about 4,480 um2 of cells by their LEF outlines
+once every flop is a scan flop (the kit's Liberty areas are about twice the
+outlines). With the SRAMs that is 7,289 um2, which takes 63% of a core
+137.4 um wide. The die is 139.536 x 86.4 um: 312 rows and two 1.08 um
+margins high, and a multiple of 0.432 um wide so that copies at the top stay
+on their site and track grids (runs/lane-01).
+
 Inside the lane, data flows from east to west.
 
 - The four SRAMs sit at the west end in two columns, bank 0 below bank 1.
@@ -453,7 +460,9 @@ Top
 
 The top is an L whose bounding box has its northeast quarter notched out for
 the module-link PHY. As a first estimate each quarter is 145 x 300 um, so the
-bounding box is 290 x 600 um and the L covers 130,500 um2.
+bounding box is 290 x 600 um and the L covers 130,500 um2. With the lane at
+139.536 x 86.4 um the flow derives a bounding box of 301.968 x 589.680 um
+and an L of 135,738 um2 (runs/top-04).
 
 =================== ===========================================================
 quarter             holds
