@@ -74,22 +74,47 @@ $(eval $(call lane_stage,9_detail_place,$(LANE_BUILD)/8_repair.odb,flow/lane/rep
 
 LANE_PLACED := $(LANE_BUILD)/9_detail_place.odb
 
+# CLOCK TREE AND ROUTING
+# From the clock tree on, every stage times SS and FF together.
+LANE_ROUTE_SETTINGS = $(LANE_LAYOUT_SETTINGS) FAST_LIB_FILES='$(call lvt_libs,FF)'
+
+# $(call lane_route_stage,STAGE,PREVIOUS_TARGET,MORE_INPUTS)
+define lane_route_stage
+$(LANE_BUILD)/$(1).odb: $(2) FORCE
+	@scripts/stage.sh $$@ $(LANE_LOGS)/$(1).log $(2).sum flow/lane/$(1).tcl flow/lane/corners.tcl flow/lane/stage_report.tcl flow/lane/report.tcl $(LANE_COMMON_TCL) $(LANE_FUNC_SDC) $(3) -- \
+	  $$(call layout,flow/lane/$(1).tcl,$$(LANE_ROUTE_SETTINGS))
+endef
+
+$(eval $(call lane_route_stage,10_clock_tree,$(LANE_PLACED)))
+$(eval $(call lane_route_stage,11_repair,$(LANE_BUILD)/10_clock_tree.odb))
+$(eval $(call lane_route_stage,12_global_route,$(LANE_BUILD)/11_repair.odb))
+$(eval $(call lane_route_stage,13_detail_route,$(LANE_BUILD)/12_global_route.odb))
+$(eval $(call lane_route_stage,14_finish,$(LANE_BUILD)/13_detail_route.odb))
+
+# The detailed route takes eight threads, fixed so that it repeats. The
+# setting is private, or make would hand it down to every earlier stage.
+$(LANE_BUILD)/13_detail_route.odb: private FLOW_THREADS = 8
+
+LANE_CLOCKED := $(LANE_BUILD)/11_repair.odb
+LANE_GLOBAL_ROUTED := $(LANE_BUILD)/12_global_route.odb
+LANE_ROUTED := $(LANE_BUILD)/14_finish.odb
+
 # VIEWS
-# Each Liberty view comes from a session with its corner alone, and from
-# constraints without the driving cell, which would else be counted into
-# every arc of the model.
+# The views come from the routed lane. Each Liberty view comes from a
+# session with its corner alone, and from constraints without the driving
+# cell, which would else be counted into every arc of the model.
 $(LANE_VIEWS)/spb_lane.sdc: FORCE
 	@mkdir -p $(@D)
 	@grep -v set_driving_cell $(LANE_FUNC_SDC) > $@
 
-$(LANE_VIEWS)/spb_lane.lef: $(LANE_PLACED) FORCE
-	@scripts/stage.sh $@ $(LANE_LOGS)/views_lef.log $(LANE_PLACED).sum flow/lane/abstract.tcl $(LANE_COMMON_TCL) -- \
+$(LANE_VIEWS)/spb_lane.lef: $(LANE_ROUTED) FORCE
+	@scripts/stage.sh $@ $(LANE_LOGS)/views_lef.log $(LANE_ROUTED).sum flow/lane/abstract.tcl $(LANE_COMMON_TCL) -- \
 	  $(call layout,flow/lane/abstract.tcl,$(LANE_LAYOUT_SETTINGS) VIEWS_DIR=$(LANE_VIEWS))
 
 # $(call lane_view,CORNER,LIBRARY_CORNER)
 define lane_view
-$(LANE_VIEWS)/spb_lane_$(1).lib: $(LANE_PLACED) $(LANE_VIEWS)/spb_lane.sdc FORCE
-	@scripts/stage.sh $$@ $(LANE_LOGS)/views_$(1).log $(LANE_PLACED).sum $(LANE_VIEWS)/spb_lane.sdc flow/lane/views.tcl $(LANE_COMMON_TCL) -- \
+$(LANE_VIEWS)/spb_lane_$(1).lib: $(LANE_ROUTED) $(LANE_VIEWS)/spb_lane.sdc FORCE
+	@scripts/stage.sh $$@ $(LANE_LOGS)/views_$(1).log $(LANE_ROUTED).sum $(LANE_VIEWS)/spb_lane.sdc flow/lane/views.tcl $(LANE_COMMON_TCL) -- \
 	  $$(call layout,flow/lane/views.tcl,$$(LANE_LAYOUT_SETTINGS) LIB_FILES='$$(call lvt_libs,$(2))' SDC_FILE=$(LANE_VIEWS)/spb_lane.sdc VIEWS_DIR=$(LANE_VIEWS) VIEW_CORNER=$(1))
 endef
 
@@ -105,12 +130,46 @@ $(LANE_PICTURE): $(LANE_PLACED) FORCE
 	  env QT_QPA_PLATFORM=offscreen $(LANE_LAYOUT_SETTINGS) PICTURE_DEF=$(LANE_BUILD)/9_detail_place.def PICTURE_FILE=$@ \
 	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/common/picture.tcl
 
+# GDS
+# The routed DEF is streamed with KLayout and the kit's cell layouts. The
+# SRAMs have no layout in the kit and stay empty cells, as their LEF
+# abstracts do at the top.
+LANE_GDS := $(LANE_BUILD)/spb_lane.gds
+PYTHON_EXE ?= python3
+
+$(LANE_GDS): $(LANE_ROUTED) scripts/merge_gds.py FORCE
+	@scripts/stage.sh $@ $(LANE_LOGS)/gds.log $(LANE_ROUTED).sum scripts/merge_gds.py -- \
+	  $(PYTHON_EXE) scripts/merge_gds.py --def $(LANE_BUILD)/14_finish.def --top spb_lane \
+	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	  --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	  --allow-empty fakeram_256x64 \
+	  --out $@
+
+# ROUTED PICTURE
+LANE_ROUTED_PICTURE := $(LANE_BUILD)/spb_lane_routed.png
+
+$(LANE_ROUTED_PICTURE): $(LANE_ROUTED) FORCE
+	@scripts/stage.sh $@ $(LANE_LOGS)/routed_picture.log $(LANE_ROUTED).sum flow/common/picture.tcl -- \
+	  env QT_QPA_PLATFORM=offscreen $(LANE_LAYOUT_SETTINGS) PICTURE_DEF=$(LANE_BUILD)/14_finish.def PICTURE_FILE=$@ \
+	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/common/picture.tcl
+
 # TARGETS
-.PHONY: lane-synth lane-place lane-views lane-picture lane-early lane-equivalence
+.PHONY: lane-synth lane-place lane-cts lane-global-route lane-route lane-gds lane-routed-picture lane-views lane-picture lane-early lane-equivalence
 
 lane-synth: $(LANE_NETLIST)
 
 lane-place: $(LANE_PLACED)
+
+lane-cts: $(LANE_CLOCKED)
+
+lane-global-route: $(LANE_GLOBAL_ROUTED)
+
+lane-route: $(LANE_ROUTED)
+
+lane-gds: $(LANE_GDS)
+
+lane-routed-picture: $(LANE_ROUTED_PICTURE)
 
 lane-views: $(LANE_VIEWS)/spb_lane.lef $(LANE_VIEWS)/spb_lane_ss.lib $(LANE_VIEWS)/spb_lane_tt.lib $(LANE_VIEWS)/spb_lane_ff.lib
 
@@ -123,5 +182,5 @@ lane-early: $(LANE_PLACED)
 # the scan outputs, because the chains are stitched after synthesis.
 LANE_EQUIVALENCE_CONSTANTS := scan_en=0
 
-lane-equivalence: $(LANE_PLACED)
-	$(call equivalence,$(LANE_BUILD)/equivalence,spb_lane,$(LANE_BUILD)/9_detail_place.v,$(LANE_SYNTH)/hints,clk ring_clk,$(LANE_EQUIVALENCE_CONSTANTS),scan_out,$(LANE_SS_LIBS) $(LANE_MACRO_LIB),$(LANE_RTL))
+lane-equivalence: $(LANE_ROUTED)
+	$(call equivalence,$(LANE_BUILD)/equivalence,spb_lane,$(LANE_BUILD)/14_finish.v,$(LANE_SYNTH)/hints,clk ring_clk,$(LANE_EQUIVALENCE_CONSTANTS),scan_out,$(LANE_SS_LIBS) $(LANE_MACRO_LIB),$(LANE_RTL))

@@ -31,6 +31,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
+# The record's reserved bits are ignored, as the interface specifies.
+[[allow]]
+what = "unread_input"
+names = ["rec_data[107]", "rec_data[108]", "rec_data[109]", "rec_data[110]", "rec_data[111]", "rec_data[112]", "rec_data[113]", "rec_data[114]", "rec_data[115]", "rec_data[116]", "rec_data[117]", "rec_data[118]", "rec_data[119]", "rec_data[120]", "rec_data[121]", "rec_data[122]", "rec_data[123]", "rec_data[124]", "rec_data[125]", "rec_data[126]", "rec_data[127]"]
+reason = "rec_data[127:107] are reserved in the record and ignored by the lane"
+
 # CROSSINGS
 # The ring bridge is a four-phase handshake between ring_clk and clk.
 [[crossing]]

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. common flow.tcl]
 
-read_db [stage_file 9_detail_place odb]
+read_db [stage_file 14_finish odb]
 
 # Every layer that the lane uses is blocked over its whole area, since the
 # top crosses lanes on M7 alone.

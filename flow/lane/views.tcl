@@ -1,7 +1,12 @@
 source [file join [file dirname [info script]] .. common flow.tcl]
 
-load_stage 9_detail_place
-estimate_parasitics -placement
+# The view is timed on the routed lane, with its propagated tree and the
+# parasitics that the finish stage extracted, at the one corner of the
+# session's Liberty files.
+set ::clock_tree_built 1
+load_stage 14_finish
+set_propagated_clock [all_clocks]
+read_spef [stage_file 14_finish spef]
 
 set name $::env(DESIGN_NAME)_$::env(VIEW_CORNER)
 write_timing_model -library_name $name -cell_name $::env(DESIGN_NAME) [file join $::env(VIEWS_DIR) $name.lib]

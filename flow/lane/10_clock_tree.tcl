@@ -1,0 +1,69 @@
+source [file join [file dirname [info script]] .. common flow.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+load_corners 9_detail_place
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder would give the four SRAMs a tree of their own, clocked
+# well before the registers. Their clock pins are taken off clk here and
+# hung on the register tree once it stands.
+set rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    [$inst findITerm clk] disconnect
+    lappend rams $inst
+  }
+}
+
+# TREE
+# Clock wires are estimated on M5, where the trunks run. The platform's
+# clock value has nearly three times the resistance of M5.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_slew 45 \
+  -max_skew 25
+
+# Each SRAM takes a BUFx4 of its own on the leaf that clocks its write
+# enable register, so that its 25 fF load stays off the registers' leaf.
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
+foreach ram $rams {
+  set name [$ram getName]
+  regsub {u_macro$} $name {write_enable$_SDFF_PP0_} register_name
+  set register [$block findInst $register_name]
+  if {$register eq "NULL"} {
+    utl::error FLW 40 "$name has no write enable register $register_name"
+  }
+  set leaf [[$register findITerm CLK] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $net
+  [$ram findITerm clk] connect $net
+  set pin_box [[$ram findITerm clk] getBBox]
+  set offset [expr {int(([$ram getOrient] eq "MY" ? 1.5 : -2.0) * $dbu)}]
+  $buffer setLocation [expr {[$pin_box xMin] + $offset}] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 41 "$name clocked from [$leaf getName] by [$buffer getName]"
+  incr index
+}
+global_connect
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+save_stage 10_clock_tree
+
+# REPORTS
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > [report_file clock_skew.txt]
+report_clock_min_period >> [report_file clock_skew.txt]
+report_worst_slack -max
+report_worst_slack -min

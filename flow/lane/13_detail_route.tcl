@@ -1,0 +1,19 @@
+source [file join [file dirname [info script]] .. common flow.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+set ::clock_tree_built 1
+load_corners 12_global_route
+set_propagated_clock [all_clocks]
+read_guides [stage_file 12_global_route guide]
+
+# DETAILED ROUTE
+set_routing_layers -signal M2-M6 -clock M4-M6
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
+  -output_drc [report_file 13_detail_route_drc.rpt] \
+  -droute_end_iter 64 \
+  -verbose 1
+
+set antennas [check_antennas -report_file [report_file 13_detail_route_antennas.rpt]]
+utl::info FLW 43 "antenna violations after the detailed route: $antennas"
+
+save_stage 13_detail_route
