@@ -184,3 +184,11 @@ LANE_EQUIVALENCE_CONSTANTS := scan_en=0
 
 lane-equivalence: $(LANE_ROUTED)
 	$(call equivalence,$(LANE_BUILD)/equivalence,spb_lane,$(LANE_BUILD)/14_finish.v,$(LANE_SYNTH)/hints,clk ring_clk,$(LANE_EQUIVALENCE_CONSTANTS),scan_out,$(LANE_SS_LIBS) $(LANE_MACRO_LIB),$(LANE_RTL))
+
+# The routed lane may keep no router DRC marker, unrouted net or negative
+# slack at SS or FF that signoff/pending does not list.
+lane-routed-check: $(LANE_ROUTED)
+	python3 scripts/routed_check.py --level spb_lane --drc $(LANE_BUILD)/reports/13_detail_route_drc.rpt \
+	  --routing $(LANE_BUILD)/reports/14_finish_routing.txt --corners $(LANE_BUILD)/reports/14_finish/corners.txt
+
+.PHONY: lane-routed-check

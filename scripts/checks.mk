@@ -35,3 +35,12 @@ check-vt-broken:
 	  if $(call vt_check,spb_lane,$(CHECK_BUILD)/spb_lane_slvt$$percent.v); \
 	  then echo "the copy with $$percent% SLVT passed"; exit 1; else echo "the copy with $$percent% SLVT failed, as it must"; fi; \
 	done
+
+# The routed-level check must fail on reports with a router marker, unrouted
+# nets and negative slack that no pending row lists.
+.PHONY: check-routed-bad
+check-routed-bad:
+	@if python3 scripts/routed_check.py --level spb_lane --drc tests/cases/routed/drc.rpt \
+	  --routing tests/cases/routed/routing.txt --corners tests/cases/routed/corners.txt \
+	  --pending tests/cases/routed/pending; \
+	then echo "the routed check passed faulty reports"; exit 1; else echo "the routed check failed faulty reports, as it must"; fi
