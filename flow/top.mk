@@ -72,6 +72,49 @@ $(foreach i,2 3 4 5 6 7 8 9,$(eval $(call top_stage,$(word $(i),$(TOP_STAGES)),$
 
 TOP_PLACED := $(TOP_BUILD)/9_detail_place.odb
 
+# CLOCK TREE AND ROUTING
+# From the tree on, each stage also reads the FF libraries and the lane's
+# FF view, and times both corners.
+TOP_FF_LIBS := $(call lvt_libs,FF) $(call slvt_logic_libs,FF)
+TOP_LANE_FF_LIB := $(LANE_VIEWS)/spb_lane_ff.lib
+TOP_CORNER_SETTINGS = FAST_LIB_FILES='$(TOP_FF_LIBS)' FAST_ADDITIONAL_LIBS='$(TOP_LANE_FF_LIB)'
+TOP_ROUTE_STAGES := 10_clock_tree 11_tree_repair 12_global_route 13_detail_route 14_finish
+
+# $(call top_route_stage,STAGE,PREVIOUS_TARGET)
+define top_route_stage
+$(TOP_BUILD)/$(1).odb: $(2) FORCE
+	@scripts/stage.sh $$@ $(TOP_LOGS)/$(1).log $(2).sum $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_LANE_FF_LIB) flow/top/$(1).tcl flow/top/corners.tcl $(TOP_COMMON_TCL) $(TOP_FUNC_SDC) -- \
+	  $$(call layout,flow/top/$(1).tcl,$$(TOP_LAYOUT_SETTINGS) $$(TOP_CORNER_SETTINGS))
+endef
+
+$(eval $(call top_route_stage,10_clock_tree,$(TOP_PLACED)))
+$(foreach i,2 3 4 5,$(eval $(call top_route_stage,$(word $(i),$(TOP_ROUTE_STAGES)),$(TOP_BUILD)/$(word $(shell expr $(i) - 1),$(TOP_ROUTE_STAGES)).odb)))
+
+# The router runs on more threads than the other stages.
+TOP_ROUTE_THREADS ?= 8
+$(TOP_BUILD)/13_detail_route.odb: FLOW_THREADS = $(TOP_ROUTE_THREADS)
+
+TOP_TREE := $(TOP_BUILD)/11_tree_repair.odb
+TOP_ROUTED := $(TOP_BUILD)/13_detail_route.odb
+TOP_FINAL := $(TOP_BUILD)/14_finish.odb
+
+# GDS
+# The final DEF is streamed with the cells' layouts and the routed lane's
+# own GDS, which the lane's flow writes. The SRAM inside the lane has no
+# layout in the kit and stays an empty cell, as in the lane's GDS. The DEF
+# reader takes a relative LEF path from the DEF's folder and drops a file
+# that it cannot find, so every LEF is given with its full path.
+TOP_LANE_GDS := $(LANE_BUILD)/spb_lane.gds
+TOP_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+TOP_GDS := $(TOP_BUILD)/spb_top.gds
+
+$(TOP_GDS): $(TOP_FINAL) FORCE
+	@scripts/stage.sh $@ $(TOP_LOGS)/gds.log $(TOP_FINAL).sum $(TOP_LANE_GDS) $(TOP_LANE_LEF) flow/top/merge_gds.py -- \
+	  env GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_DEF=$(TOP_BUILD)/14_finish.def GDS_TOP=spb_top GDS_OUT=$@ GDS_ALLOW_EMPTY=fakeram_256x64 \
+	  GDS_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(abspath $(TOP_LANE_LEF))' \
+	  GDS_CELLS='$(TOP_CELL_GDS) $(TOP_LANE_GDS)' \
+	  klayout -zz -r flow/top/merge_gds.py
+
 # PICTURE
 TOP_PICTURE := $(TOP_BUILD)/spb_top_placed.png
 
@@ -79,6 +122,65 @@ $(TOP_PICTURE): $(TOP_PLACED) FORCE
 	@scripts/stage.sh $@ $(TOP_LOGS)/picture.log $(TOP_PLACED).sum flow/common/picture.tcl -- \
 	  env QT_QPA_PLATFORM=offscreen $(TOP_LAYOUT_SETTINGS) PICTURE_DEF=$(TOP_BUILD)/9_detail_place.def PICTURE_FILE=$@ \
 	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/common/picture.tcl
+
+TOP_ROUTED_PICTURE := $(TOP_BUILD)/spb_top_routed.png
+
+$(TOP_ROUTED_PICTURE): $(TOP_FINAL) FORCE
+	@scripts/stage.sh $@ $(TOP_LOGS)/routed_picture.log $(TOP_FINAL).sum flow/common/picture.tcl -- \
+	  env QT_QPA_PLATFORM=offscreen $(TOP_LAYOUT_SETTINGS) PICTURE_DEF=$(TOP_BUILD)/14_finish.def PICTURE_FILE=$@ \
+	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/common/picture.tcl
+
+# FLAT TIMING
+# Each mode at SS and FF, with the lanes read from their routed netlist and
+# parasitics. Run with -k to see all four.
+TOP_FLAT := $(TOP_BUILD)/flat
+TOP_FLAT_LIBS_SS := $(TOP_LAYOUT_LIBS) $(LANE_MACRO_LIB)
+TOP_FLAT_LIBS_FF := $(TOP_FF_LIBS) $(LANE_MACRO_LIB)
+TOP_FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+
+# $(call flat_timing,MODE,CORNER,SDC,OUT)
+flat_timing = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(TOP_FLAT_LIBS_$(2))' FLAT_SDC=$(3) FLAT_OUT=$(4) \
+  FLAT_TOP_NETLIST=$(TOP_BUILD)/14_finish.v FLAT_TOP_SPEF=$(TOP_BUILD)/14_finish.spef \
+  FLAT_LANE_NETLIST=$(LANE_BUILD)/14_finish.v FLAT_LANE_SPEF=$(LANE_BUILD)/14_finish.spef \
+  sta -no_splash -exit scripts/flat_timing.tcl
+
+.PHONY: top-flat-timing top-flat-timing-bad
+
+top-flat-timing: $(addprefix top-flat-,$(TOP_FLAT_RUNS))
+
+top-flat-%: $(TOP_FINAL) FORCE
+	@mkdir -p $(TOP_FLAT)
+	@$(call flat_timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),constraints/spb_top.$(word 1,$(subst _, ,$*)).sdc,$(TOP_FLAT)) \
+	  > $(TOP_FLAT)/$*.log 2>&1; status=$$?; grep -h '^PASS\|^FAIL' $(TOP_FLAT)/$*.log || tail -20 $(TOP_FLAT)/$*.log; exit $$status
+
+# The check must fail on a copy of the functional SDC whose core clock is
+# 400 ps, which no layout of this design meets.
+top-flat-timing-bad: $(TOP_FINAL)
+	@mkdir -p $(TOP_FLAT)/bad
+	@sed 's/-period 714/-period 400/' constraints/spb_top.func.sdc > $(TOP_FLAT)/bad/spb_top.func.sdc
+	@if $(call flat_timing,func,SS,$(TOP_FLAT)/bad/spb_top.func.sdc,$(TOP_FLAT)/bad) > $(TOP_FLAT)/bad/run.log 2>&1; then \
+	  tail -5 $(TOP_FLAT)/bad/run.log; echo "flat timing passed a 400 ps clock" >&2; exit 1; \
+	fi
+	@grep '^FAIL' $(TOP_FLAT)/bad/run.log
+	@echo "flat timing failed the 400 ps clock, as it must"
+
+# CLOCK REPORT
+# Latency and skew of each clock at the top's registers and the lanes' clock
+# pins, and the port registers' distance from the mean arrival.
+TOP_CLOCKS := $(TOP_BUILD)/clocks
+
+.PHONY: top-clock-report
+
+top-clock-report: $(addprefix top-clocks-,$(TOP_FLAT_RUNS))
+
+top-clocks-%: $(TOP_FINAL) FORCE
+	@mkdir -p $(TOP_CLOCKS)
+	@env CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_CORNER=$(word 2,$(subst _, ,$*)) CLOCK_OUT=$(TOP_CLOCKS) \
+	  CLOCK_LIBS='$(TOP_FLAT_LIBS_$(word 2,$(subst _, ,$*))) $(LANE_VIEWS)/spb_lane_$(shell echo $(word 2,$(subst _, ,$*)) | tr A-Z a-z).lib' \
+	  CLOCK_NETLIST=$(TOP_BUILD)/14_finish.v CLOCK_SPEF=$(TOP_BUILD)/14_finish.spef \
+	  CLOCK_SDC=constraints/spb_top.$(word 1,$(subst _, ,$*)).sdc \
+	  sta -no_splash -exit scripts/clock_report.tcl > $(TOP_CLOCKS)/$*.log 2>&1 || { tail -20 $(TOP_CLOCKS)/$*.log; exit 1; }
+	@sed -n '3,20p' $(TOP_CLOCKS)/clocks_$*.txt
 
 # FLOORPLAN CHECK
 # Holds the placed lane and top and both levels' settings to the floorplan
@@ -91,11 +193,22 @@ top_check = env PLATFORM_DIR=$(PLATFORM_DIR) LANE_VIEWS=$(LANE_VIEWS) LANE_NETLI
 
 TOP_BAD := $(TOP_BUILD)/bad_floorplan
 
-.PHONY: top-synth top-place top-picture top-early top-equivalence top-check-floorplan top-check-floorplan-bad
+.PHONY: top-synth top-place top-picture top-early top-equivalence top-check-floorplan top-check-floorplan-bad \
+  top-cts top-route top-final top-gds top-routed-picture
 
 top-synth: $(TOP_NETLIST)
 
 top-place: $(TOP_PLACED)
+
+top-cts: $(TOP_TREE)
+
+top-route: $(TOP_ROUTED)
+
+top-final: $(TOP_FINAL)
+
+top-gds: $(TOP_GDS)
+
+top-routed-picture: $(TOP_ROUTED_PICTURE)
 
 top-picture: $(TOP_PICTURE)
 

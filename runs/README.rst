@@ -20,6 +20,9 @@ top-02 (M4/M7 wire estimate)    placement     +58.9    0        +15       n/a   
 top-03                          power grid    n/a      n/a      n/a       n/a          n/a   250.992 x 589.680 um
 top-04 (32-column lane)         placement     +34.3    0        +14.8     n/a          n/a   301.968 x 589.680 um, 73.8%
 top-04 (lane with reset mask)   placement     +70.7    0        +15.0     n/a          n/a   301.968 x 589.680 um, 73.8%
+top-05 (lane resets in the hub) routed        -54.0    -103.8   +4.4      0            0     301.968 x 589.680 um
+top-05 (resets beside lanes)    routed        +11.6    0        +4.3      2 tracks     0     301.968 x 589.680 um
 =============================== ============= ======== ======== ========= ============ ===== ===========================
 
-No level has a clock tree or a routed database yet, so no DRC count exists.
+DRC is the router's count of violations after detailed routing, and hold is
+at FF once a level has a clock tree.

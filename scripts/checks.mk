@@ -44,3 +44,10 @@ check-routed-bad:
 	  --routing tests/cases/routed/routing.txt --corners tests/cases/routed/corners.txt \
 	  --pending tests/cases/routed/pending; \
 	then echo "the routed check passed faulty reports"; exit 1; else echo "the routed check failed faulty reports, as it must"; fi
+
+# The routed top, held like the lane: the router's markers after the fill,
+# unrouted nets and the worst slack at SS and FF.
+.PHONY: top-routed-check
+top-routed-check: $(TOP_FINAL)
+	python3 scripts/routed_check.py --level spb_top --drc $(TOP_BUILD)/reports/final_drc.rpt \
+	  --routing $(TOP_BUILD)/reports/final_routing.txt --corners $(TOP_BUILD)/reports/final.txt

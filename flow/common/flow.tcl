@@ -154,3 +154,19 @@ proc utilization {} {
           $cells $macros $core_area [expr {100.0 * ($cells + $macros) / $core_area}]]
   return [expr {($cells + $macros) / $core_area}]
 }
+
+# Counts the signal nets with two or more pins and no wire.
+proc report_unrouted {file} {
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  set channel [open $file w]
+  puts $channel "unrouted nets $unrouted"
+  close $channel
+}

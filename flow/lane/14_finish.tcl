@@ -18,20 +18,7 @@ check_supplies {VDD VSS}
 # drops the router's patches.
 save_stage 14_finish def netlist
 
-# UNROUTED NETS
-# A signal net with two or more pins and no wire is unrouted.
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-set channel [open [report_file 14_finish_routing.txt] w]
-puts $channel "unrouted nets $unrouted"
-close $channel
+report_unrouted [report_file 14_finish_routing.txt]
 
 # EXTRACTION
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -9,9 +9,19 @@ load_geometry
 # leave on the south edge toward the hub. Southwest quarter: the hub, then
 # lanes 3 and 4. Southeast arm: lanes 5 to 7 from north to south. Every
 # lane has its SRAM end west, so spectra leave toward the hub.
+#
+# A lane is a whole number of M4 tracks high and its pins lie on its own
+# tracks, so mirrored north to south its M4 pins would fall half a track
+# off the top's. Mirrored lanes therefore stand half an M4 pitch lower.
+set m4_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_pitch [expr {[lindex [$m4_grid getGridPatternY 0] 2] / double($dbu)}]
 dict for {index inst} [lane_instances] {
   set orientation [dict get $lane_orientations $index]
-  place_macro -macro_name [$inst getName] -location [list $lane_x($index) $lane_y($index)] -orientation $orientation -exact
+  set y $lane_y($index)
+  if {$orientation eq "MX"} {
+    set y [expr {$y - $m4_pitch / 2}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $lane_x($index) $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
 check_macros $allowed_orientations

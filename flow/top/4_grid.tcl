@@ -51,9 +51,38 @@ check_supplies {VDD VSS}
 # both axes. Each bump that lies wholly in the L feeds the M9 strap under it
 # at twelve points over their overlap; the list is the sign-off's power
 # sources.
+#
+# The M9 straps stop short of the notch's edge, so a bump beside it can
+# overhang its strap's end, and a point off the strap is dropped.
+proc strap_boxes {net} {
+  set boxes {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc on_strap {boxes x y} {
+  global dbu
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set half [expr {$bump_width / 2}]
 set sources {}
 foreach net {VDD VSS} shift {0.0 0.5} {
+  set boxes [strap_boxes $net]
   set points {}
   for {set x [expr {$bump_offset + $shift * $bump_pitch}]} {$x + $half <= $die_width} {set x [expr {$x + $bump_pitch}]} {
     for {set y [expr {$bump_offset + $shift * $bump_pitch}]} {$y + $half <= $die_height} {set y [expr {$y + $bump_pitch}]} {
@@ -61,7 +90,10 @@ foreach net {VDD VSS} shift {0.0 0.5} {
       foreach along {-6 -2 2 6} {
         foreach across {-1 0 1} {
           set point_x [expr {$x + $across * ($m9_strap_width / 2 - 1.0)}]
-          lappend points [format {["M9", %.3f, %.3f]} $point_x [expr {$y + $along}]]
+          set point_y [expr {$y + $along}]
+          if {[on_strap $boxes $point_x $point_y]} {
+            lappend points [format {["M9", %.3f, %.3f]} $point_x $point_y]
+          }
         }
       }
     }

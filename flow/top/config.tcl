@@ -56,3 +56,14 @@ set lane_chains_per_chain 4
 set scan_lane_order {0 1 2 3 4 7 6 5}
 # A synchronizer's stages by name: the synchronizer, then the stage index.
 set synchronizer_stage {^(.*sync[^.]*)\.stage\\?\[(\d+)\\?\]}
+
+# CLOCK TREE
+# The tree is built at SS, and a clock slew of 45 ps there leaves the
+# typical corner well inside its 60 ps limit.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_slew 45
+set clock_max_skew 25             ;# ps, inside the 30 ps that a port register may stand from the mean
+
+# TREE REPAIR
+set hold_margin 5                 ;# ps at FF, for the extraction still to come

@@ -1,0 +1,80 @@
+source [file join [file dirname [info script]] top.tcl]
+
+load_top_stage 9_detail_place
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# LANE RESETS
+# Each lane takes its reset from a register of its own behind the core
+# synchronizer. The tree clocks a lane's pins some 270 ps before the top's
+# registers, to balance the tree inside the lane, and the lane asks about
+# 220 ps of setup at rst_n, so the wire from that register to the lane must
+# be short. The register and the buffers behind it move beside the lane's
+# rst_n pin before the tree is built. The long wire then lies ahead of the
+# register, between two of the top's own registers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+dict for {index lane} [lane_instances] {
+  set pin [$lane findITerm rst_n]
+  set pin_box [$pin getBBox]
+  set lane_box [$lane getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {[$pin_box yMin] - [$lane_box yMin] < [$lane_box yMax] - [$pin_box yMax]} {
+    set y [expr {[$lane_box yMin] - 2 * $dbu}]
+  } else {
+    set y [expr {[$lane_box yMax] + $dbu}]
+  }
+  set chain {}
+  set net [$pin getNet]
+  while {[llength $chain] < 8} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 151 "[$lane getName]/rst_n has no register behind it"
+    }
+    lappend chain $driver
+    if {[$driver findITerm CLK] ne "NULL"} {
+      break
+    }
+    set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set net [[lindex $inputs 0] getNet]
+  }
+  set register [lindex $chain end]
+  if {![string match "u_reset_sync.lane_rst_n*" [$register getName]]} {
+    utl::error FLW 152 "[$lane getName]/rst_n comes from [$register getName], not a lane reset register"
+  }
+  foreach inst $chain {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 153 "[$register getName] and [expr {[llength $chain] - 1}] cells moved beside [$lane getName]/rst_n"
+}
+detailed_placement
+
+# TREES
+# clk and ring_clk each get a tree. The lanes' clock pins are sinks whose
+# insertion delay comes from the lane's timing view, so the tree reaches
+# them that much earlier than the top's own flops. Clock wires are
+# estimated on M4 and M7 like the signals, because the trunks cross lanes
+# on M7 alone.
+set_wire_rc -clock -layers {M4 M7}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_slew $clock_max_slew -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+global_connect
+save_stage 10_clock_tree
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew > [report_file clock_tree.txt]
+report_clock_latency >> [report_file clock_tree.txt]
+report_clock_skew -include_internal_latency >> [report_file clock_tree.txt]
+report_clock_latency -include_internal_latency >> [report_file clock_tree.txt]
