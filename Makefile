@@ -36,7 +36,26 @@ help:
 	@echo "sim-reset           four-state check that no control output is unknown after reset"
 	@echo "sim-scan-lane, sim-scan-top  scan shift through every chain"
 	@echo "check-vt            SLVT share and the kit update's banned cells"
+	@echo "lane-route, top-final  both levels through detailed routing and fill"
+	@echo "lane-gds, top-gds   merged GDS of each level"
+	@echo "lane-routed-check   no router marker, unrouted net or negative slack unless pending"
+	@echo "signoff             everything to GDS, the sign-off command on both levels, own checks"
 	@echo "clean               remove every build result"
 
 clean:
 	rm -rf $(BUILD)/*
+
+# SIGN-OFF
+# Rebuilds both levels to GDS, runs the sign-off command on the lane and
+# then on the top, and the project's own checks of what it does not
+# measure. Every step runs, and the target fails if any of them failed.
+SIGNOFF_STEPS := lane-routed-check top-routed-check top-flat-timing top-clock-report top-check-floorplan \
+  sim-scan-lane sim-scan-top sim-reset check-vt
+
+.PHONY: signoff
+signoff: lane-gds lane-views top-gds
+	@status=0; \
+	signoff run signoff/spb_lane.toml --out $(BUILD)/signoff/spb_lane || status=1; \
+	signoff run signoff/spb_top.toml --out $(BUILD)/signoff/spb_top || status=1; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	exit $$status
