@@ -14,6 +14,7 @@ lane-01 (32 columns, blockage)  placement     -270.2   n/a      n/a       n/a   
 lane-01 (32 columns)            placement     +35.1    0        n/a       1 track      n/a   139.536 x 86.4 um, 64.4%
 lane-01 (reset mask, 300 ps)    placement     -29.1    -29.1    n/a       n/a          n/a   139.536 x 86.4 um
 lane-01 (reset mask, 150 ps)    placement     +28.6    0        n/a       n/a          n/a   139.536 x 86.4 um, 64.2%
+lane-02 (SIGNOFF PASS)          routed, GDS   +44.8    0        +9.4      0            0     139.536 x 86.4 um, 69.1%
 top-01                          floorplan     n/a      n/a      n/a       n/a          n/a   L of 113,111 um2
 top-02 (platform wire estimate) placement     -80.0    -150.7   n/a       n/a          n/a   250.992 x 589.680 um
 top-02 (M4/M7 wire estimate)    placement     +58.9    0        +15       n/a          n/a   250.992 x 589.680 um
@@ -25,4 +26,6 @@ top-05 (resets beside lanes)    routed        +11.6    0        +4.3      2 trac
 =============================== ============= ======== ======== ========= ============ ===== ===========================
 
 DRC is the router's count of violations after detailed routing, and hold is
-at FF once a level has a clock tree.
+at FF once a level has a clock tree. Routed figures are the sign-off
+command's timing where a sign-off run reached it (lane-02 and the last
+top-05 row), otherwise the flow's own.
