@@ -99,9 +99,10 @@ Design review of the plan
      - minor
      - Flops, latches and clock gates are LVT from the first synthesis.
        xp33 cells stay allowed until the update.
-     - no SLVT sequential cell at placement of either level (synthesis
-       uses LVT cells alone); SS slack of the loop, SRAM pins and operand
-       fan-out before and after the update (planned)
+     - ``make check-vt``: no SLVT flop, latch or clock gate in either
+       routed level; SS slack of the loop, SRAM pins and operand fan-out
+       before the update in runs/lane-02 (+79.8, +283.0 and +257.5, +40.8
+       ps), after the update (planned)
    * - 9
      - A ring reset one or two cycles after a node served a read left the
        old read data in place as if it were the answer.
