@@ -237,7 +237,7 @@ top-early: $(TOP_PLACED)
 TOP_EQUIVALENCE_CONSTANTS := scan_en: 0
 TOP_EQUIVALENCE_NETLIST := $(TOP_BUILD)/equivalence_netlist/spb_top.v
 
-top-equivalence: $(TOP_PLACED)
+top-equivalence: $(TOP_FINAL)
 	@mkdir -p $(dir $(TOP_EQUIVALENCE_NETLIST))
-	tclsh scripts/detach_lane_scan.tcl $(TOP_BUILD)/9_detail_place.v $(TOP_EQUIVALENCE_NETLIST)
+	tclsh scripts/detach_lane_scan.tcl $(TOP_BUILD)/14_finish.v $(TOP_EQUIVALENCE_NETLIST)
 	$(call top_equivalence,$(TOP_BUILD)/equivalence,spb_top,$(TOP_EQUIVALENCE_NETLIST),$(TOP_SYNTH)/hints,clk ring_clk,$(TOP_EQUIVALENCE_CONSTANTS),scan_out,$(TOP_LAYOUT_LIBS),$(TOP_RTL) $(TOP_BOX_RTL))
