@@ -22,12 +22,21 @@ foreach layer {M5 M6 M7 M8} {
     -pitch [dict get $strap pitch] -offset [dict get $strap offset] -extend_to_boundary
 }
 
-# M9 straps lie under the bump columns, VDD and VSS by turns, so each bump
-# feeds the strap under it. The offset counts from the core's corner to the
-# first strap's centre.
-add_pdn_stripe -grid top -layer M9 -width $m9_strap_width \
-  -spacing [expr {$bump_pitch / 2 - $m9_strap_width}] -pitch $bump_pitch \
-  -offset [expr {$bump_offset - $core_margin}] -extend_to_boundary
+# M9 straps lie under the bump columns in groups of one net, VDD and VSS
+# groups by turns, so each bump feeds the group under it. One stripe command
+# a net lays a whole group (pdngen kept only every other strap when each
+# strap of a group had a command of its own). The offset counts from the
+# core's corner to the group's first strap's centre.
+set m9_group_offsets {}
+for {set index 0} {$index < $m9_strap_count} {incr index} {
+  lappend m9_group_offsets [expr {($index - ($m9_strap_count - 1) / 2.0) * $m9_strap_pitch}]
+}
+foreach net {VDD VSS} shift {0.0 0.5} {
+  add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -nets [lrepeat $m9_strap_count $net] \
+    -spacing [expr {$m9_strap_pitch - $m9_strap_width}] -pitch $bump_pitch \
+    -offset [expr {$bump_offset + $shift * $bump_pitch + [lindex $m9_group_offsets 0] - $core_margin}] \
+    -extend_to_boundary
+}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -49,8 +58,8 @@ check_supplies {VDD VSS}
 # BUMPS
 # One VDD and one VSS bump every 50 um each way, VSS shifted half a pitch on
 # both axes. Each bump that lies wholly in the L feeds the M9 strap under it
-# at twelve points over their overlap; the list is the sign-off's power
-# sources.
+# at four points along each strap of its group; the list is the sign-off's
+# power sources.
 #
 # The M9 straps stop short of the notch's edge, so a bump beside it can
 # overhang its strap's end, and a point off the strap is dropped.
@@ -88,8 +97,8 @@ foreach net {VDD VSS} shift {0.0 0.5} {
     for {set y [expr {$bump_offset + $shift * $bump_pitch}]} {$y + $half <= $die_height} {set y [expr {$y + $bump_pitch}]} {
       if {$x + $half > $notch_x && $y + $half > $notch_y} continue
       foreach along {-6 -2 2 6} {
-        foreach across {-1 0 1} {
-          set point_x [expr {$x + $across * ($m9_strap_width / 2 - 1.0)}]
+        foreach across $m9_group_offsets {
+          set point_x [expr {$x + $across}]
           set point_y [expr {$y + $along}]
           if {[on_strap $boxes $point_x $point_y]} {
             lappend points [format {["M9", %.3f, %.3f]} $point_x $point_y]

@@ -33,7 +33,12 @@ set m8_strap {width 2.0 spacing 2.0 pitch 8.0 offset 1.0}
 set bump_pitch 50.0
 set bump_width 16.0
 set bump_offset 15.0              ;# first VDD bump centre from the die's lower left corner
-set m9_strap_width 8.0
+# Each bump column gets a group of M9 straps in place of one wide strap:
+# the kit's M9 is at most 2 um wide (M9.W.5), and 1.1 um gaps keep its
+# 1 um spacing between wide edges (M9.S.8).
+set m9_strap_width 1.6
+set m9_strap_count 6
+set m9_strap_pitch 2.7
 
 # ROUTING
 set signal_layers M2-M7
