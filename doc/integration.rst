@@ -211,10 +211,11 @@ Power
 -----
 
 The block expects one VDD and one VSS bump every 50 um in each direction,
-16 um wide, over its whole L, each on one of its M9 straps. Of the 3% static
-IR budget per rail, 2% is taken by the top from the bumps to the lanes and
-1% inside each lane. The drop in the package and the bumps is outside the
-block's budget. Each SRAM macro is taken at 2.5 mW.
+16 um wide, over its whole L, each over a group of six 1.6 um M9 straps of
+its net at a pitch of 2.7 um (the kit allows M9 no wider than 2 um). Of the
+3% static IR budget per rail, 2% is taken by the top from the bumps to the
+lanes and 1% inside each lane. The drop in the package and the bumps is
+outside the block's budget. Each SRAM macro is taken at 2.5 mW.
 
 Hand-off views
 --------------

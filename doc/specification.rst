@@ -530,8 +530,10 @@ the same grid below M7 in its own areas, and M7, M8 and M9 straps over the
 whole L. The M7 straps land on the lanes' M6 supply pins.
 
 The chip's bumps are taken as one VDD and one VSS bump every 50 um in each
-direction, 16 um wide, fed on the M9 straps under them. That is about 52
-bumps of each net over the L, and about four over each lane.
+direction, 16 um wide, fed on the M9 straps under them: six straps of
+1.6 um at a pitch of 2.7 um under each bump column, since the kit allows M9
+no wider than 2 um. That is about 52 bumps of each net over the L, and
+about four over each lane.
 
 The drops of the two levels add on the way from a bump to a cell, so the 3%
 static IR budget per rail is split between them.
