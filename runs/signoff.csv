@@ -13,3 +13,18 @@ spb_lane,setup_slack_ns,0.044811
 spb_lane,synth_cells,29177
 spb_lane,timed_endpoints,26792
 spb_lane,wire_length_um,156930
+spb_top,bench_drain_records_per_kcycle,1000
+spb_top,bench_records_per_kcycle,4000
+spb_top,cell_area_um2,4124.36
+spb_top,core_area_um2,176143
+spb_top,die_area_um2,178064
+spb_top,excepted_endpoints,8
+spb_top,exceptions,6
+spb_top,hold_slack_ns,0.005957
+spb_top,max_delays_ns,1
+spb_top,period_ns,0.714
+spb_top,power_mw,287.646
+spb_top,setup_slack_ns,0.006869
+spb_top,synth_cells,13235
+spb_top,timed_endpoints,24670
+spb_top,wire_length_um,460613
