@@ -23,9 +23,10 @@ top-04 (32-column lane)         placement     +34.3    0        +14.8     n/a   
 top-04 (lane with reset mask)   placement     +70.7    0        +15.0     n/a          n/a   301.968 x 589.680 um, 73.8%
 top-05 (lane resets in the hub) routed        -54.0    -103.8   +4.4      0            0     301.968 x 589.680 um
 top-05 (resets beside lanes)    routed        +11.6    0        +4.3      2 tracks     0     301.968 x 589.680 um
+top-06 (SIGNOFF PASS)           routed, GDS   +6.9     0        +6.0      2 tracks     0     301.968 x 589.680 um
 =============================== ============= ======== ======== ========= ============ ===== ===========================
 
 DRC is the router's count of violations after detailed routing, and hold is
 at FF once a level has a clock tree. Routed figures are the sign-off
-command's timing where a sign-off run reached it (lane-02 and the last
-top-05 row), otherwise the flow's own.
+command's timing where a sign-off run reached it (lane-02, the last top-05
+row and top-06), otherwise the flow's own.
