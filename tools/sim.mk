@@ -18,6 +18,7 @@ SIM_LANE_BENCH := $(call design_list,spb_lane,d["bench"]["files"])
 SIM_TOP_RTL := $(call design_list,spb_top,d["files"])
 SIM_TOP_BENCH := $(call design_list,spb_top,d["bench"]["files"])
 SIM_RAM_MODEL := models/fakeram_256x64.sv
+SIM_BENCH_INCLUDES := $(wildcard tb/*.svh)
 
 # KIT CELL MODELS
 # The clock gate's cell is copied from the kit at run time, renamed to the
@@ -38,14 +39,14 @@ SIM_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wn
   --x-initial unique --x-assign unique -j $(SIM_JOBS)
 SIM_VERILATOR_RUN := +verilator+rand+reset+2 +verilator+seed+$(SIM_SEED)
 
-$(SIM_BUILD)/lane/bench: $(SIM_CELLS) $(SIM_RAM_MODEL) $(SIM_LANE_RTL) $(SIM_LANE_BENCH)
+$(SIM_BUILD)/lane/bench: $(SIM_CELLS) $(SIM_RAM_MODEL) $(SIM_LANE_RTL) $(SIM_LANE_BENCH) $(SIM_BENCH_INCLUDES)
 	@mkdir -p $(SIM_BUILD)/lane/obj
-	$(SIM_VERILATOR) --top-module spb_lane_tb -Mdir $(SIM_BUILD)/lane/obj -o ../bench $^ > $(SIM_BUILD)/lane.build.log 2>&1 \
+	$(SIM_VERILATOR) --top-module spb_lane_tb -Mdir $(SIM_BUILD)/lane/obj -o ../bench $(filter-out %.svh,$^) > $(SIM_BUILD)/lane.build.log 2>&1 \
 	  || { tail -20 $(SIM_BUILD)/lane.build.log; exit 1; }
 
-$(SIM_BUILD)/top/bench: $(SIM_CELLS) $(SIM_RAM_MODEL) $(SIM_TOP_RTL) $(SIM_TOP_BENCH)
+$(SIM_BUILD)/top/bench: $(SIM_CELLS) $(SIM_RAM_MODEL) $(SIM_TOP_RTL) $(SIM_TOP_BENCH) $(SIM_BENCH_INCLUDES)
 	@mkdir -p $(SIM_BUILD)/top/obj
-	$(SIM_VERILATOR) --top-module spb_top_tb -Mdir $(SIM_BUILD)/top/obj -o ../bench $^ > $(SIM_BUILD)/top.build.log 2>&1 \
+	$(SIM_VERILATOR) --top-module spb_top_tb -Mdir $(SIM_BUILD)/top/obj -o ../bench $(filter-out %.svh,$^) > $(SIM_BUILD)/top.build.log 2>&1 \
 	  || { tail -20 $(SIM_BUILD)/top.build.log; exit 1; }
 
 # Runs every plusargs entry of a design's bench and prints each verdict.
