@@ -135,8 +135,12 @@ ring_clk     FF       234.5 to 243.4         8.9         193.8 to 203.6
 Open
 ----
 
-- The DRC figure is for a draw of 20% of the windows; the rest of the die
-  was not checked.
+- Sign-off's DRC checks a random draw of windows. A second draw of the
+  top's windows (``--only drc --seed 2``, 366 windows) also passed, with
+  322,235 stock markers; windows that neither draw held were not checked.
+  For the lane, six more draws (``--seed 2`` to ``7``, 36 windows each)
+  passed, and by the windows' extents the seven draws hold 90 of its 126
+  windows.
 - The top keeps 6.9 ps of setup and 6.0 ps of hold on its record inputs, the
   smallest margins of either level.
 - Hold buffers stay at about 11,500 at the top and 5,800 in the lane.

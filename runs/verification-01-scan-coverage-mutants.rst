@@ -146,3 +146,28 @@ shift-mode timing is not part of this check. The netlists changed several
 times while these checks ran (the lane's cell count moved between 36,368
 and 37,332 over three routes, with the same chains), so the figures are
 those of the last run of each target.
+
+Shared bench code
+-----------------
+
+The lane's and the top's benches were found to repeat about 30 runs of
+code. Their settings, clocks, ring accesses, sequencing, shared record lists
+and end of run now stand once, in ``tb/spb_bench_setup.svh`` and
+``tb/spb_bench_tasks.svh``, which each bench includes. The change was
+judged by running the same checks before and after it:
+
+======================================= ======================= =======================
+check                                   before                  after
+======================================= ======================= =======================
+lane bench and coverage (sign-off)      PASS, 99.35% / 98.36%   PASS, 99.35% / 98.36%
+top bench and coverage (sign-off)       PASS, 99.47% / 98.65%   PASS, 99.47% / 98.65%
+lane mutants                            survivor 15             survivor 15
+top mutants                             survivor 97             survivor 97
+lane faults (OR-ing RAM model)          PASS (lane-02)          PASS
+``make sim-lane sim-top sim-columns``   pass                    pass
+======================================= ======================= =======================
+
+A probe bound to each design hashed every port at each ``clk`` and
+``ring_clk`` edge, and all 21 runs gave the same hashes before and after,
+with seeds 1 and 5. The scan benches and the column harness keep their own
+port lists. Two comment lines were reworded after these runs.
