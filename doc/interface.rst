@@ -101,8 +101,9 @@ k < 7 and ``e[7] = t[7]``, as 13-bit signed values. With ``M`` the center
 matrix (class 0) or the edge matrix (class 1), it computes
 
 - ``u[j] = sum over i of M[j][i] * e[i]``, exact (25 bits signed is enough),
-- ``v[j] = (u[j] + 128) >>> 8``, an arithmetic shift, then clamped to
-  [0, 65535],
+- ``v[j] = max((u[j] + 128) >>> 8, 0)``, an arithmetic shift with negative
+  results replaced by zero; ``v[j]`` never exceeds 65,520, so it needs no
+  upper clamp,
 - ``bin[j] = min(bin[j] + v[j], 65535)`` in the spectrum of the record's
   cluster.
 

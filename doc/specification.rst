@@ -50,7 +50,7 @@ module              work
                     phase and class
 ``unfold_array``    ``COLUMNS`` multipliers in two stages, per-bin partial sums over
                     the phases
-``unfold_norm``     rounding, shift and clamp to 16 bits
+``unfold_norm``     rounding, shift, negative results to zero
 ``spectrum_acc``    SRAM read-modify-write, saturation, emit and clear, clear sweep
                     after reset
 ``spectrum_ram``    wrapper of one ``fakeram_256x64``, four per lane
@@ -92,9 +92,12 @@ follow from the ranges of its inputs.
   magnitude, below 2^24, so ``u`` fits 25 bits signed. Counts that alternate
   between 0 and 4095, with coefficients of matching sign, reach 16,756,740,
   which is above 2^23, so 24 bits would not do.
-- ``v = (u + 128) >>> 8`` is at most (16,756,740 + 128) / 256, rounded down,
-  which is 65,456. The clamp at 65,535 therefore never acts, and the
-  normalizer only has to replace a negative result by zero.
+- ``v = (u + 128) >>> 8`` is at most (16,773,120 + 128) / 256, rounded
+  down, which is 65,520, even on the loose bound of eight largest products
+  (65,456 on the largest sum that counts can reach). It always fits 16 bits,
+  so the normalizer has no upper clamp and only replaces a negative result
+  by zero. An earlier clamp at 65,535 could never act and its line was never
+  covered; it was removed (runs/verification-02).
 - The bin update adds two 16-bit values into a 17-bit sum and saturates when
   bit 16 is set.
 
@@ -158,7 +161,7 @@ D          energy bins                     before ``s``
 O          operand select, one per phase   s to s+P-1       s to s+3
 M1, M2     multiply, two stages            up to s+P+1      up to s+5
 A          partial sums                    s+P+2 (last)     s+6
-N          round, shift, clamp             s+P+3            s+7
+N          round, shift, zero if negative  s+P+3            s+7
 R0         SRAM address                    s+P+4            s+8
 (read)     SRAM read                       s+P+5            s+9
 R1         read data                       s+P+6            s+10

@@ -1,4 +1,5 @@
-// Rounding, shift and clamp of the unfolded sums to 16-bit bin increments.
+// Rounding and shift of the unfolded sums to 16-bit bin increments, with
+// negative results replaced by zero.
 module unfold_norm (
   input  logic             clk,
   input  logic             scan_en,
@@ -10,8 +11,9 @@ module unfold_norm (
   logic             value_clk;
   logic [7:0][15:0] clamped;
 
-  // Rounding adds bit 7 to the shifted sum. Only a sum of exactly 65535
-  // can carry out, so the clamp needs no wide adder.
+  // Rounding adds bit 7 to the shifted sum. The largest shifted sum is
+  // 65,455 (specification, Arithmetic), so the rounded value always fits
+  // 16 bits and only a negative sum (bit 16 set) needs replacing.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       logic [16:0] whole;
@@ -20,8 +22,6 @@ module unfold_norm (
       half = unfolded[j][7];
       if (whole[16]) begin
         clamped[j] = '0;
-      end else if (&whole[15:0]) begin
-        clamped[j] = 16'hFFFF;
       end else begin
         clamped[j] = whole[15:0] + {15'd0, half};
       end
