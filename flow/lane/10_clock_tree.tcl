@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. common flow.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
 
 load_corners 9_detail_place
 set_dont_use $::env(DONT_USE_CELLS)
@@ -52,6 +53,12 @@ foreach ram $rams {
   utl::info FLW 41 "$name clocked from [$leaf getName] by [$buffer getName]"
   incr index
 }
+global_connect
+
+# SCAN CHAINS BY LEAF
+# The chains of stage 7 follow placement alone. Threaded again along the
+# leaves of the tree, most hops stay on one leaf and need no hold repair.
+stitch_scan_chains_by_leaf SDFH* {clk {0 1 2 3 4 5 6} ring_clk {7}} BUFx2_ASAP7_75t_L [report_file scan_chains.txt]
 global_connect
 
 # LEGALIZATION
