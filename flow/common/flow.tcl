@@ -170,3 +170,22 @@ proc report_unrouted {file} {
   puts $channel "unrouted nets $unrouted"
   close $channel
 }
+
+# GLOBAL ROUTE OVERFLOW
+# The global router writes its congestion report only when gcell edges
+# overflow, and keeps the file's name for the incremental routes that
+# follow. The report is removed before the last route, and a report left
+# after it stops the stage, because no overflow may reach detailed routing.
+proc start_congestion_report {file} {
+  file delete -force $file
+}
+
+proc check_no_overflow {file} {
+  if {[file exists $file] && [file size $file] > 0} {
+    set channel [open $file]
+    set edges [regexp -all {violation type} [read $channel]]
+    close $channel
+    utl::error FLW 6 "global route ends with $edges gcell edges over capacity, see $file"
+  }
+  utl::info FLW 7 "global route ends with no overflow"
+}

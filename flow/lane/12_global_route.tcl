@@ -35,6 +35,7 @@ set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp6
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
+start_congestion_report $congestion
 global_route -end_incremental -congestion_report_file $congestion
 global_connect
 check_supplies {VDD VSS}
@@ -44,6 +45,7 @@ check_supplies {VDD VSS}
 # is found.
 set antennas [check_antennas -report_file [report_file 12_global_route_antennas.rpt]]
 utl::info FLW 42 "antenna violations after the global route: $antennas"
+check_no_overflow $congestion
 
 save_stage 12_global_route
 write_guides [stage_file 12_global_route guide]

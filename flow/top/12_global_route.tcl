@@ -6,9 +6,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL ROUTE
-# The route stops on a die that it cannot route, but a few gcell edges left
-# short (GRT-9014) are passed on to the router.
-global_route -congestion_report_file [report_file congestion.rpt] -verbose
+set congestion [report_file congestion.rpt]
+global_route -congestion_report_file $congestion -verbose
 
 # REPAIR ON GLOBAL ROUTES
 # Electrical limits were repaired on the placement. Repeated here, the
@@ -32,11 +31,13 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -skip_buffer_removal -setup_margin $route_setup_margin
 detailed_placement
+start_congestion_report $congestion
 global_route -end_incremental
 
 # ANTENNAS
 repair_antennas
 check_antennas -report_file [report_file antenna_global_route.txt]
+check_no_overflow $congestion
 
 check_placement -verbose
 global_connect
