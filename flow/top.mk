@@ -58,7 +58,7 @@ TOP_LAYOUT_SETTINGS = DESIGN_NAME=spb_top \
   REPORTS_DIR=$(TOP_BUILD)/reports
 
 TOP_STAGES := 1_floorplan 2_macros 3_pins 4_grid 5_scan_swap 6_global_place 7_scan_stitch 8_repair 9_detail_place
-TOP_COMMON_TCL := flow/common/flow.tcl flow/common/scan.tcl flow/top/top.tcl flow/top/config.tcl flow/top/geometry.tcl flow/top/report.tcl
+TOP_COMMON_TCL := flow/common/flow.tcl flow/common/scan.tcl flow/top/scan_chains.tcl flow/top/top.tcl flow/top/config.tcl flow/top/geometry.tcl flow/top/report.tcl
 
 # $(call top_stage,STAGE,PREVIOUS_TARGET)
 define top_stage
@@ -182,6 +182,27 @@ top-clocks-%: $(TOP_FINAL) FORCE
 	  sta -no_splash -exit scripts/clock_report.tcl > $(TOP_CLOCKS)/$*.log 2>&1 || { tail -20 $(TOP_CLOCKS)/$*.log; exit 1; }
 	@sed -n '3,20p' $(TOP_CLOCKS)/clocks_$*.txt
 
+# PORT PATHS
+# The worst record port paths of each lane with their wires, buffers and
+# clock arrival, and where each lane's record slices stand. SS and FF are
+# each timed alone, from the SPEF beside the database where there is one.
+PORT_PATHS_DB ?= $(TOP_FINAL)
+PORT_PATH_COUNT ?= 3
+PORT_PATHS_OUT = $(dir $(PORT_PATHS_DB))port_paths
+PORT_PATHS_STEM = $(PORT_PATHS_OUT)/$(basename $(notdir $(PORT_PATHS_DB)))
+
+.PHONY: top-port-paths
+
+top-port-paths: top-port-paths-ss top-port-paths-ff
+
+top-port-paths-%: FORCE
+	@test -f $(PORT_PATHS_DB) || { echo "no database $(PORT_PATHS_DB)" >&2; exit 1; }
+	@mkdir -p $(PORT_PATHS_OUT)
+	@$(call layout,scripts/port_paths.tcl,$(TOP_LAYOUT_SETTINGS) $(TOP_CORNER_SETTINGS) \
+	  PORT_DATABASE=$(PORT_PATHS_DB) PORT_CORNER=$* PORT_PATH_COUNT=$(PORT_PATH_COUNT) PORT_OUT=$(PORT_PATHS_STEM)_$*.txt) \
+	  > $(PORT_PATHS_STEM)_$*.log 2>&1 || { tail -20 $(PORT_PATHS_STEM)_$*.log; exit 1; }
+	@sed -n '/^SUMMARY/,$$p' $(PORT_PATHS_STEM)_$*.txt
+
 # FLOORPLAN CHECK
 # Holds the placed lane and top and both levels' settings to the floorplan
 # and scan targets. The second target must see the check fail on a copy of
@@ -241,3 +262,19 @@ top-equivalence: $(TOP_FINAL)
 	@mkdir -p $(dir $(TOP_EQUIVALENCE_NETLIST))
 	tclsh scripts/detach_lane_scan.tcl $(TOP_BUILD)/14_finish.v $(TOP_EQUIVALENCE_NETLIST)
 	$(call top_equivalence,$(TOP_BUILD)/equivalence,spb_top,$(TOP_EQUIVALENCE_NETLIST),$(TOP_SYNTH)/hints,clk ring_clk,$(TOP_EQUIVALENCE_CONSTANTS),scan_out,$(TOP_LAYOUT_LIBS),$(TOP_RTL) $(TOP_BOX_RTL))
+
+# HOLD SPLIT
+# As for the lane, with the 5 ps margin of the top's hold repair. A top
+# database is timed with the lane views in LANE_VIEWS, which must be those
+# that it was built with.
+TOP_HOLD_TARGET ?= 5
+TOP_HOLD_DB = $(abspath $(or $(HOLD_DB),$(TOP_FINAL)))
+TOP_HOLD_OUT = $(or $(HOLD_OUT),$(TOP_BUILD)/hold_split/$(basename $(notdir $(TOP_HOLD_DB))))
+
+.PHONY: top-hold-split
+
+top-hold-split:
+	@mkdir -p $(TOP_HOLD_OUT)
+	@$(call layout,scripts/hold_split.tcl,$(TOP_LAYOUT_SETTINGS) $(TOP_CORNER_SETTINGS) HOLD_DB=$(TOP_HOLD_DB) HOLD_OUT=$(TOP_HOLD_OUT) HOLD_TARGET=$(TOP_HOLD_TARGET)) \
+	  > $(TOP_HOLD_OUT)/hold_split.log 2>&1 || { tail -20 $(TOP_HOLD_OUT)/hold_split.log; exit 1; }
+	@cat $(TOP_HOLD_OUT)/hold_split.txt

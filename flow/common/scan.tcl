@@ -343,8 +343,11 @@ proc stitch_scan_chains_by_leaf {flop_pattern chains buffer_master report} {
     }
   }
 
-  foreach net [lsort -unique $old_nets] {
-    remove_unloaded_buffers $net
+  foreach name [lsort -unique [lmap net $old_nets {$net getName}]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      remove_unloaded_buffers $net
+    }
   }
   write_chain_report $report $lines
 }

@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] top.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 load_top_stage 9_detail_place
 set_dont_use $::env(DONT_USE_CELLS)
@@ -65,6 +67,38 @@ set_wire_rc -clock -layers {M4 M7}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_slew $clock_max_slew -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
+
+# SKID BUFFER GATES
+# A skid buffer group has two clock gates, one for its output register and
+# one for its skid register, and the path between those registers is
+# short. Where the tree put the two gates on leaves that part near its
+# root, the derates on the long unshared clock paths fail that path's hold.
+# The output register's gate moves onto the skid register's gate's leaf.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)\.u_(skid|out)_gate\.u_cell$} [$inst getName] -> group kind]} {
+    dict set gates $group $kind $inst
+  }
+}
+set moved 0
+dict for {group pair} $gates {
+  set skid_leaf [[[dict get $pair skid] findITerm CLK] getNet]
+  set out_pin [[dict get $pair out] findITerm CLK]
+  set out_leaf [$out_pin getNet]
+  if {$out_leaf ne $skid_leaf} {
+    $out_pin connect $skid_leaf
+    remove_unloaded_buffers $out_leaf
+    incr moved
+  }
+}
+utl::info FLW 154 "$moved of [dict size $gates] output register gates moved onto their skid gate's leaf"
+
+# SCAN CHAINS BY LEAF
+# The chains of stage 7 follow the placement. Threaded again now, each
+# chain takes the flops of one leaf of the tree in a row, because a hop
+# between two leaves sees their skew under the derates and mostly needs
+# hold buffers, while a hop on one leaf does not.
+stitch_top_chains 1
 
 # LEGALIZATION
 detailed_placement
