@@ -29,6 +29,7 @@ help:
 	@echo "top-early           sign-off's early checks on the placed spb_top"
 	@echo "top-equivalence     equivalence of the last spb_top netlist with the RTL"
 	@echo "top-check-floorplan floorplan and scan targets of both levels"
+	@echo "top-port-paths      worst record port paths of each lane at SS and FF (PORT_PATHS_DB=database)"
 	@echo "top-check-floorplan-bad  the same check on a faulty layout, which must fail"
 	@echo "sim-lane, sim-top   each level's bench from random register values"
 	@echo "sim-lane-fourstate, sim-top-fourstate  the benches in four states"
@@ -39,6 +40,7 @@ help:
 	@echo "lane-route, top-final  both levels through detailed routing and fill"
 	@echo "lane-gds, top-gds   merged GDS of each level"
 	@echo "lane-routed-check   no router marker, unrouted net or negative slack unless pending"
+	@echo "lane-hold-split, top-hold-split  hold cells by class and hold misses by cause (HOLD_DB=database)"
 	@echo "signoff             everything to GDS, the sign-off command on both levels, own checks"
 	@echo "clean               remove every build result"
 

@@ -192,3 +192,20 @@ lane-routed-check: $(LANE_ROUTED)
 	  --routing $(LANE_BUILD)/reports/14_finish_routing.txt --corners $(LANE_BUILD)/reports/14_finish/corners.txt
 
 .PHONY: lane-routed-check
+
+# HOLD SPLIT
+# The hold cells of a lane database by class, and the hold checks below the
+# repair's target by cause. HOLD_DB names the database (by default the
+# routed lane), HOLD_OUT the folder for the reports. The target is the
+# margin that the lane's hold repair aims at.
+LANE_HOLD_TARGET ?= 10
+LANE_HOLD_DB = $(abspath $(or $(HOLD_DB),$(LANE_ROUTED)))
+LANE_HOLD_OUT = $(or $(HOLD_OUT),$(LANE_BUILD)/hold_split/$(basename $(notdir $(LANE_HOLD_DB))))
+
+.PHONY: lane-hold-split
+
+lane-hold-split:
+	@mkdir -p $(LANE_HOLD_OUT)
+	@$(call layout,scripts/hold_split.tcl,$(LANE_ROUTE_SETTINGS) HOLD_DB=$(LANE_HOLD_DB) HOLD_OUT=$(LANE_HOLD_OUT) HOLD_TARGET=$(LANE_HOLD_TARGET)) \
+	  > $(LANE_HOLD_OUT)/hold_split.log 2>&1 || { tail -20 $(LANE_HOLD_OUT)/hold_split.log; exit 1; }
+	@cat $(LANE_HOLD_OUT)/hold_split.txt
