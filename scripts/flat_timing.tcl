@@ -53,7 +53,7 @@ proc register_paths {side count args} {
   set kept {}
   foreach path $paths {
     set endpoint [get_property $path endpoint]
-    if {[catch {get_cells -of_objects $endpoint} cell] || $cell eq ""} continue
+    if {[get_property $endpoint is_port]} continue
     lappend kept [list [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name $endpoint]]
   }
   lsort -real -index 0 $kept
