@@ -11,6 +11,7 @@ include tools/flow.mk
 include tools/sim.mk
 include flow/lane.mk
 include flow/top.mk
+include flow/kit_update.mk
 include scripts/checks.mk
 
 .PHONY: help clean FORCE
@@ -42,6 +43,10 @@ help:
 	@echo "lane-routed-check   no router marker, unrouted net or negative slack unless pending"
 	@echo "lane-hold-split, top-hold-split  hold cells by class and hold misses by cause (HOLD_DB=database)"
 	@echo "signoff             everything to GDS, the sign-off command on both levels, own checks"
+	@echo "kit-update          banned cells, layer RC and extraction rules of the kit update"
+	@echo "kit-update-bad      the update refuses extraction rules it cannot read"
+	@echo "kit-update-measure  the frozen lane and top timed with the kit's and the updated capacitance"
+	@echo "                    (KIT_FROZEN=DIR reads a routed copy in DIR instead of building one)"
 	@echo "clean               remove every build result"
 
 clean:

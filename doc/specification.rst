@@ -97,7 +97,7 @@ follow from the ranges of its inputs.
   (65,456 on the largest sum that counts can reach). It always fits 16 bits,
   so the normalizer has no upper clamp and only replaces a negative result
   by zero. An earlier clamp at 65,535 could never act and its line was never
-  covered; it was removed (runs/verification-02).
+  covered; it was removed (see the run record Verification 02).
 - The bin update adds two 16-bit values into a 17-bit sum and saturates when
   bit 16 is set.
 
@@ -616,6 +616,64 @@ The update is complete when no banned instance remains at either level and
 both levels meet every target under the new capacitance. We hand over the
 banned-instance count and the worst setup and hold slack of each level,
 before and after the update.
+
+ECO plan
+--------
+
+Measured on the frozen databases with sign-off's extraction (run record
+"Kit update 01: the update measured on the frozen design"), the added
+capacitance alone costs little. The lane keeps
++42.3 ps of setup at SS, down from +44.7 ps, and the top alone falls from
++6.9 to -0.3 ps on one record input, ``rec7_data[91]`` into lane 7's pin
+slice. Hold moves by 1.3 ps at most, no slew, capacitance or fanout limit is
+broken, and no banned instance lies on the failing path. The ECO's cost
+therefore comes mostly from the ban itself.
+
+============================ ======== ======= ================================
+banned instances             lane     top     step
+============================ ======== ======= ================================
+stronger drive, same width   7,347    5,411   swap in place
+stronger drive, wider        3,881    80      swap, then legalize
+xp33 only                    223      10      rebuild from allowed cells
+============================ ======== ======= ================================
+
+Each level takes the steps below in order, the lane first and then the top
+with the lane's new views. Every step uses allowed cells only, with the
+derived list of banned cells as its don't-use list, and times with the
+updated layer RC and extraction rules.
+
+1. Swap. Each instance of the 12 functions with a stronger drive takes the
+   next drive of its function in its own Vt flavor. ``NAND2``, ``INV``,
+   ``OAI21``, ``OAI22``, ``AOI21`` and ``AOI22`` keep their width, so those
+   instances change in place and keep their wires. ``NOR2xp67`` is 0.108 um
+   wider than ``NOR2xp33``, and ``NAND3``, ``NOR3``, ``AOI31``, ``OAI31`` and
+   ``O2A1O1I`` grow more. These 3,881 lane instances, 3,644 of them ``NOR2``,
+   are legalized in their rows and their nets are rerouted.
+2. Rebuild. Each instance of the 18 xp33-only functions is rebuilt from two
+   allowed cells. Where the kit has the non-inverting twin (``AO32``,
+   ``AO33``, ``AO222``, ``OA33`` and others), that cell drives an inverter.
+   The others are split after their first stage, for example ``A2O1A1I`` as
+   ``AO21`` into ``NAND2`` and ``AOI321`` as ``AO32`` into ``NOR2``. These two
+   functions hold 158 of the lane's 223 instances.
+3. Resize. The next drives have larger inputs and add 6.27 pF of input
+   capacitance in the lane and 1.99 pF at the top, in the lane 2.7 times the
+   wire capacitance that the update adds. Setup is repaired by sizing the
+   drivers of the swapped cells and the cells of failing paths, starting
+   with the top's ``rec7_data[91]`` path.
+4. Buffer. Nets near their slew or capacitance limit are buffered. With the
+   update alone, the top's smallest slew margin at SS falls from 40.1 to
+   18.3 ps, so its long nets are checked first.
+5. Hold. Hold is repaired last, at FF, with hold buffers. Sign-off gave
+   +9.4 ps in the lane and +6.0 ps at the top before the update, and the
+   stronger drives shorten the data paths on which hold depends.
+6. Route and sign off. The touched nets are rerouted incrementally, both
+   levels are extracted with the updated rules, and the ECO's own sign-off
+   configuration runs with the frozen design's limits.
+
+The layout tool's own extraction finds 10% more capacitance in the lane than
+sign-off's, and after the update it puts the lane at +37.9 ps and the top
+alone at +6.3 ps. The repair must leave positive slack in both extractions,
+and the same measurement is repeated on the ECO's databases.
 
 Checks outside the sign-off command
 -----------------------------------

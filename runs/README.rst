@@ -24,9 +24,12 @@ top-04 (lane with reset mask)   placement     +70.7    0        +15.0     n/a   
 top-05 (lane resets in the hub) routed        -54.0    -103.8   +4.4      0            0     301.968 x 589.680 um
 top-05 (resets beside lanes)    routed        +11.6    0        +4.3      2 tracks     0     301.968 x 589.680 um
 top-06 (SIGNOFF PASS)           routed, GDS   +6.9     0        +6.0      2 tracks     0     301.968 x 589.680 um
+kit-update-01 lane (new RC)     routed        +42.3    0        +9.6      n/a          n/a   as lane-02
+kit-update-01 top (new RC)      routed        -0.3     -0.3     +5.0      n/a          n/a   as top-06
 =============================== ============= ======== ======== ========= ============ ===== ===========================
 
 DRC is the router's count of violations after detailed routing, and hold is
 at FF once a level has a clock tree. Routed figures are the sign-off
 command's timing where a sign-off run reached it (lane-02, the last top-05
-row and top-06), otherwise the flow's own.
+row and top-06), otherwise the flow's own. The kit-update rows time the
+frozen layouts with the updated capacitance, extracted as sign-off extracts.
