@@ -18,11 +18,12 @@ TOP_DONT_USE := $(LANE_DONT_USE)
 TOP_CLOCK_GATE := $(LANE_CLOCK_GATE)
 
 # LANE VIEWS
-# Until the lane's views exist the top is synthesized with the lane as a
-# black box; layout needs its LEF.
+# The top is synthesized and laid out with the routed lane's views, which
+# make builds first, so that one make from a clean checkout gives the same
+# top as a build in steps.
 TOP_LANE_LEF := $(LANE_VIEWS)/spb_lane.lef
 TOP_LANE_LIB := $(LANE_VIEWS)/spb_lane_ss.lib
-TOP_LANE_TIMING := $(wildcard $(TOP_LANE_LIB))
+TOP_LANE_TIMING := $(TOP_LANE_LIB)
 
 # SOURCES
 TOP_RTL := rtl/spb_top.sv rtl/rec_slice.sv rtl/skid_buffer.sv rtl/spec_merge.sv rtl/merge_stage.sv \
@@ -34,7 +35,7 @@ TOP_SHIFT_SDC := constraints/spb_top.shift.sdc
 # SYNTHESIS
 TOP_NETLIST := $(TOP_SYNTH)/spb_top.v
 
-$(TOP_NETLIST): FORCE
+$(TOP_NETLIST): $(TOP_LANE_LIB) $(LANE_VIEWS)/spb_lane_ff.lib $(TOP_LANE_LEF) FORCE
 	@scripts/stage.sh $@ $(TOP_LOGS)/synth.log $(TOP_RTL) $(TOP_BOX_RTL) $(TOP_LANE_TIMING) tools/synth.tcl $(TOP_FUNC_SDC) -- \
 	  $(call synthesis,$(TOP_SYNTH),spb_top,$(TOP_RTL) $(TOP_BOX_RTL),$(TOP_SS_LIBS) $(TOP_LANE_TIMING),$(TOP_FUNC_SDC),$(TOP_DONT_USE),spb_lane,$(TOP_CLOCK_GATE))
 	@grep -h '^cells\|^registers\|^area\|^worst\|^total' $(TOP_SYNTH)/reports/results.txt
