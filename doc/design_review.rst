@@ -102,7 +102,9 @@ Design review of the plan
      - ``make check-vt``: no SLVT flop, latch or clock gate in either
        routed level; SS slack of the loop, SRAM pins and operand fan-out
        before the update in runs/lane-02 (+79.8, +283.0 and +257.5, +40.8
-       ps), after the update (planned)
+       ps); the update's capacitance on that layout moves the lane's worst
+       setup from +44.7 to +42.3 ps (runs/kit-update-01); after the ECO
+       (planned)
    * - 9
      - A ring reset one or two cycles after a node served a read left the
        old read data in place as if it were the answer.

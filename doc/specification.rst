@@ -24,7 +24,9 @@ item                                 planned
 ==================================== =========================================
 lanes                                8 instances of ``spb_lane``
 cells                                38,000 per lane, 27,000 of the top's own,
-                                     about 331,000 in all
+                                     about 331,000 in all (first estimate);
+                                     about 265,000 as placed at 32 columns
+                                     (measured, see below)
 SRAM macros                          4 ``fakeram_256x64`` per lane, 32 in all
 multiplier columns (``COLUMNS``)     32 per lane after trial synthesis
                                      (planned 16, 4 to 32 allowed)
@@ -137,6 +139,16 @@ to come nearest the lane estimate of 38,000 cells. Trial synthesis at SS in
 LVT cells gave 19,531 cells at 16 columns and 28,071 at 32, so ``COLUMNS`` is
 32. A record then takes two cycles, the forwarding path from W is built, and
 the lane's rate doubles while the output rate stays one spectrum per cycle.
+
+Even at 32 columns, the top of the range, the block stays below its
+estimate of about 330,000 cells. The layout of Lane 03 and Top 08 has
+30,364 cells in each lane and 22,554 at the top after detailed placement,
+before the clock trees, taps and fill, so 265,466 in all as placed (8 x
+30,364 + 22,554). Routed, with the clock trees, repair and 17,296 hold
+cells, it has 298,373 (8 x 33,758 + 28,309). The planned size is therefore
+about 265,000 cells as placed, about 30,000 per lane and 23,000 at the top.
+No logic is added to reach the first estimate, since every cell must serve
+the function.
 
 Each energy bin fans out to eight multipliers. Each multiplier input selects
 its coefficient from 2 x 64/``COLUMNS`` candidates, by phase and by region
