@@ -24,6 +24,11 @@ top-04 (lane with reset mask)   placement     +70.7    0        +15.0     n/a   
 top-05 (lane resets in the hub) routed        -54.0    -103.8   +4.4      0            0     301.968 x 589.680 um
 top-05 (resets beside lanes)    routed        +11.6    0        +4.3      2 tracks     0     301.968 x 589.680 um
 top-06 (SIGNOFF PASS)           routed, GDS   +6.9     0        +6.0      2 tracks     0     301.968 x 589.680 um
+top-07 (pin slice regions)      tree repair   -164.5   -4,154.4 -2.6      n/a          n/a   301.968 x 589.680 um
+top-07 (regions, lanes 3, 4)    global route  -76.5    -354.1   -51.3     3 tracks     n/a   301.968 x 589.680 um
+top-07 (spare hold buffers out) global route  +20.4    0        +7.9      2 tracks     n/a   301.968 x 589.680 um
+lane-03 (SIGNOFF PASS)          routed, GDS   +46.4    0        +7.5      0            0     139.536 x 86.4 um, 67%
+top-08 (SIGNOFF PASS)           routed, GDS   +16.8    0        +8.1      0            0     301.968 x 589.680 um
 kit-update-01 lane (new RC)     routed        +42.3    0        +9.6      n/a          n/a   as lane-02
 kit-update-01 top (new RC)      routed        -0.3     -0.3     +5.0      n/a          n/a   as top-06
 =============================== ============= ======== ======== ========= ============ ===== ===========================
@@ -31,5 +36,7 @@ kit-update-01 top (new RC)      routed        -0.3     -0.3     +5.0      n/a   
 DRC is the router's count of violations after detailed routing, and hold is
 at FF once a level has a clock tree. Routed figures are the sign-off
 command's timing where a sign-off run reached it (lane-02, the last top-05
-row and top-06), otherwise the flow's own. The kit-update rows time the
-frozen layouts with the updated capacitance, extracted as sign-off extracts.
+row, top-06, lane-03 and top-08), otherwise the flow's own. The kit-update
+rows time the frozen layouts with the updated capacitance, extracted as
+sign-off extracts. Hold-01 and verification-02 have no row, since their
+layouts are those of lane-03 and top-08.

@@ -23,7 +23,8 @@ views               16 s         abstract LEF and SS, TT and FF Liberty
 =================== ============ ======================================================
 
 The routed lane (``make lane-routed-picture``, without the supply grid and
-the fill) is in ``doc/images/spb_lane_routed.png``.
+the fill) was in ``doc/images/spb_lane_routed.png``, which now shows the
+lane of Lane 03.
 
 Clock tree
 ----------

@@ -1,30 +1,30 @@
 name,figure,value
 spb_lane,bench_records_per_kcycle,500
-spb_lane,cell_area_um2,5140.53
+spb_lane,cell_area_um2,4878.58
 spb_lane,core_area_um2,10075.9
 spb_lane,die_area_um2,12055.9
 spb_lane,excepted_endpoints,5324
 spb_lane,exceptions,10
-spb_lane,hold_slack_ns,0.009388
+spb_lane,hold_slack_ns,0.007497
 spb_lane,max_delays_ns,1
 spb_lane,period_ns,0.714
-spb_lane,power_mw,34.6557
-spb_lane,setup_slack_ns,0.044811
-spb_lane,synth_cells,29177
+spb_lane,power_mw,34.3993
+spb_lane,setup_slack_ns,0.04639
+spb_lane,synth_cells,29420
 spb_lane,timed_endpoints,26792
-spb_lane,wire_length_um,156930
+spb_lane,wire_length_um,166310
 spb_top,bench_drain_records_per_kcycle,1000
 spb_top,bench_records_per_kcycle,4000
-spb_top,cell_area_um2,4124.36
+spb_top,cell_area_um2,3875.03
 spb_top,core_area_um2,176143
 spb_top,die_area_um2,178064
 spb_top,excepted_endpoints,8
 spb_top,exceptions,6
-spb_top,hold_slack_ns,0.005957
+spb_top,hold_slack_ns,0.008118
 spb_top,max_delays_ns,1
 spb_top,period_ns,0.714
-spb_top,power_mw,287.646
-spb_top,setup_slack_ns,0.006869
-spb_top,synth_cells,13235
+spb_top,power_mw,284.751
+spb_top,setup_slack_ns,0.016832
+spb_top,synth_cells,13237
 spb_top,timed_endpoints,24670
-spb_top,wire_length_um,460613
+spb_top,wire_length_um,454950
