@@ -638,8 +638,12 @@ capacitance alone costs little. The lane keeps
 +42.3 ps of setup at SS, down from +44.7 ps, and the top alone falls from
 +6.9 to -0.3 ps on one record input, ``rec7_data[91]`` into lane 7's pin
 slice. Hold moves by 1.3 ps at most, no slew, capacitance or fanout limit is
-broken, and no banned instance lies on the failing path. The ECO's cost
-therefore comes mostly from the ban itself.
+broken, and no banned instance lies on the failing path. On the layouts
+of the present freeze (Lane 03 and Top 08) nothing fails: the lane goes
+from +41.4 to +36.2 ps and the top alone from +16.9 to +8.6 ps. The ECO's
+cost therefore comes mostly from the ban itself. The instance counts below
+are those of the first measurement; the present freeze has 11,917 banned
+instances in the lane and 5,386 at the top.
 
 ============================ ======== ======= ================================
 banned instances             lane     top     step

@@ -206,7 +206,43 @@ The failing paths end at the ports ``scan_out[1]``, ``scan_out[0]`` and
 ``scan_out[3]``, not at registers. The script's filter, which should leave
 out port paths, keeps them, because ``get_cells -of_objects`` finds a cell
 for a top-level port. The +22.8 ps of top-06 was also ``scan_out[1]``. The
-filter was not changed in this run.
+filter was not changed in this run; it was fixed afterwards, and the second
+measurement below uses the fixed script.
+
+The frozen design of Lane 03 and Top 08
+---------------------------------------
+
+The freeze then moved to the layouts of Lane 03 and Top 08, and the same
+measurement ran again on them, ``make kit-update kit-update-measure
+KIT_FROZEN=DIR`` with DIR holding those routed levels and their sign-off
+outputs. Worst slack over all paths, OpenRCX on the DEF, each level alone
+(ps):
+
+======== ====== ====== ========== ========== ========= =========
+level    mode   corner setup kit  updated    hold kit  updated
+======== ====== ====== ========== ========== ========= =========
+lane     func   SS     +41.4      +36.2      +23.1     +25.4
+lane     func   FF     +122.3     +120.7     +7.5      +8.8
+lane     shift  SS     +158.5     +138.3     +23.1     +25.4
+lane     shift  FF     +561.4     +552.0     +7.5      +8.8
+top      func   SS     +16.9      +8.6       +25.0     +25.3
+top      func   FF     +135.2     +126.9     +8.1      +8.2
+top      shift  SS     +263.5     +237.6     +25.0     +25.3
+top      shift  FF     +554.9     +539.3     +8.1      +8.2
+======== ====== ====== ========== ========== ========= =========
+
+No path fails and no slew, capacitance or fanout limit is broken with the
+updated rules at either level. The top's worst record input keeps +8.6 ps
+at SS, against -0.3 ps on top-06. The top's figures with the kit's rules
+equal sign-off's (+16.8 ps and +8.1 ps in Top 08); the lane's setup reads
++41.4 ps against sign-off's +46.4 ps, and that 5 ps difference was not
+traced in this run.
+
+The project's flat timing (with the fixed filter) on both OpenRCX
+extractions passes every mode and corner. Between registers in the
+functional mode the worst setup at SS falls from +29.0 to +12.6 ps, since
+the lanes' and the top's wires grow together, and hold at FF stays at +8.1
+and +8.2 ps.
 
 Not checked
 -----------

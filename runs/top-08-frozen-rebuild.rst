@@ -82,6 +82,10 @@ mutants caught (all, control)             n/a                 30 of 30, 19 of 20
 DRC windows checked                       366 of 1,829        366 of 1,829
 ========================================= =================== ===================
 
+Kit update 01 timed this layout with the updated capacitance as well: the
+top alone keeps +8.6 ps of setup at SS and +8.2 ps of hold at FF, and no
+limit breaks.
+
 The block as placed has 265,466 cells (8 x 30,364 + 22,554) and routed
 298,373 (8 x 33,758 + 28,309), of which 17,296 are hold cells (8 x 1,378 +
 6,272).
@@ -125,6 +129,4 @@ Not checked
 
 - DRC ran on the 366 windows of seed 1. The other 1,463 windows of the top
   were not checked in this round.
-- The kit update was not measured again on this layout; Kit update 01 holds
-  its effect on top-06.
 - SRAM path figures rest on the typical-only ``fakeram_256x64`` view.
