@@ -31,6 +31,8 @@ lane-03 (SIGNOFF PASS)          routed, GDS   +46.4    0        +7.5      0     
 top-08 (SIGNOFF PASS)           routed, GDS   +16.8    0        +8.1      0            0     301.968 x 589.680 um
 kit-update-01 lane (new RC)     routed        +42.3    0        +9.6      n/a          n/a   as lane-02
 kit-update-01 top (new RC)      routed        -0.3     -0.3     +5.0      n/a          n/a   as top-06
+kit-update-01 lane-03 (new RC)  routed        +36.2    0        +8.8      n/a          n/a   as lane-03
+kit-update-01 top-08 (new RC)   routed        +8.6     0        +8.2      n/a          n/a   as top-08
 =============================== ============= ======== ======== ========= ============ ===== ===========================
 
 DRC is the router's count of violations after detailed routing, and hold is
