@@ -19,3 +19,7 @@ layout = env $(2) laypnr -exit -no_splash -threads $(FLOW_THREADS) $(1)
 # $(call equivalence,FOLDER,TOP,NETLIST,HINTS,CLOCKS,HELD_INPUTS,REMOVED_PORTS,LIBS,SOURCES)
 # HELD_INPUTS are NAME=VALUE words.
 equivalence = tools/equivalence.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' '$(7)' '$(8)' '$(9)' $(FLOW_THREADS)
+
+# LAYOUT HOOKS
+# The layout tool's own commands that the ECO stages use.
+LAYOUT_HOOKS := tools/eco_hooks.tcl

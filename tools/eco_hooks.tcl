@@ -1,0 +1,27 @@
+# Options and commands of laypnr's own that the kit update's ECO stages
+# use, behind neutral names.
+
+# Estimates foretell the extraction by these rules.
+proc estimate_by_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+# Repair moves cells that it does not change, and the clock tree, unless
+# told not to.
+proc keep_other_cells {} {
+  return -skip_cell_moves
+}
+
+# Setup repair that changes the cells of failing paths alone.
+proc failing_paths_only {} {
+  return -few_cells
+}
+
+# Markers that the router leaves on a routed design are mended in place.
+proc mend_route_markers {} {
+  return [finish_route]
+}
+
+proc report_route_markers {file} {
+  detailed_route -check_only -output_drc $file
+}
