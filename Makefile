@@ -12,6 +12,7 @@ include tools/sim.mk
 include flow/lane.mk
 include flow/top.mk
 include flow/kit_update.mk
+include flow/eco.mk
 include scripts/checks.mk
 
 .PHONY: help clean FORCE
@@ -42,7 +43,12 @@ help:
 	@echo "lane-gds, top-gds   merged GDS of each level"
 	@echo "lane-routed-check   no router marker, unrouted net or negative slack unless pending"
 	@echo "lane-hold-split, top-hold-split  hold cells by class and hold misses by cause (HOLD_DB=database)"
-	@echo "signoff             everything to GDS, the sign-off command on both levels, own checks"
+	@echo "lane-eco, top-eco   the kit update's ECO of each level, to GDS"
+	@echo "lane-eco-views      abstract LEF and SS, TT and FF Liberty of the ECO'd spb_lane"
+	@echo "check-vt-eco        SLVT share and no banned instance in the ECO'd netlists"
+	@echo "check-banned-frozen-bad  the banned count on the frozen netlists, which must fail"
+	@echo "signoff             everything to GDS, ECOs included, the sign-off command on the frozen"
+	@echo "                    and ECO'd configurations of both levels, own checks"
 	@echo "kit-update          banned cells, layer RC and extraction rules of the kit update"
 	@echo "kit-update-bad      the update refuses extraction rules it cannot read"
 	@echo "kit-update-measure  the frozen lane and top timed with the kit's and the updated capacitance"
@@ -53,16 +59,21 @@ clean:
 	rm -rf $(BUILD)/*
 
 # SIGN-OFF
-# Rebuilds both levels to GDS, runs the sign-off command on the lane and
-# then on the top, and the project's own checks of what it does not
-# measure. Every step runs, and the target fails if any of them failed.
+# Rebuilds both levels to GDS, frozen and after the kit update's ECO, runs
+# the sign-off command on each level's frozen and ECO'd configuration, and
+# then the project's own checks of what it does not measure. Every step
+# runs, and the target fails if any of them failed.
+SIGNOFF_CONFIGS := spb_lane spb_top spb_lane_eco spb_top_eco
 SIGNOFF_STEPS := lane-routed-check top-routed-check top-flat-timing top-clock-report top-check-floorplan \
-  sim-scan-lane sim-scan-top sim-reset check-vt
+  sim-scan-lane sim-scan-top sim-reset check-vt \
+  lane-eco-routed-check top-eco-routed-check top-eco-flat-timing top-eco-clock-report \
+  sim-scan-lane-eco sim-scan-top-eco check-vt-eco check-banned-frozen-bad
 
 .PHONY: signoff
-signoff: lane-gds lane-views top-gds
+signoff: lane-gds lane-views lane-eco lane-eco-views top-gds top-eco
 	@status=0; \
-	signoff run signoff/spb_lane.toml --out $(BUILD)/signoff/spb_lane || status=1; \
-	signoff run signoff/spb_top.toml --out $(BUILD)/signoff/spb_top || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config || status=1; \
+	done; \
 	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	exit $$status

@@ -13,6 +13,20 @@ spb_lane,setup_slack_ns,0.04639
 spb_lane,synth_cells,29420
 spb_lane,timed_endpoints,26792
 spb_lane,wire_length_um,166310
+spb_lane_eco,bench_records_per_kcycle,500
+spb_lane_eco,cell_area_um2,5083.64
+spb_lane_eco,core_area_um2,10075.9
+spb_lane_eco,die_area_um2,12055.9
+spb_lane_eco,excepted_endpoints,5324
+spb_lane_eco,exceptions,10
+spb_lane_eco,hold_slack_ns,0.008043
+spb_lane_eco,max_delays_ns,1
+spb_lane_eco,period_ns,0.714
+spb_lane_eco,power_mw,35.0818
+spb_lane_eco,setup_slack_ns,0.045374
+spb_lane_eco,synth_cells,29420
+spb_lane_eco,timed_endpoints,26792
+spb_lane_eco,wire_length_um,168704
 spb_top,bench_drain_records_per_kcycle,1000
 spb_top,bench_records_per_kcycle,4000
 spb_top,cell_area_um2,3875.03
