@@ -13,6 +13,7 @@ include flow/lane.mk
 include flow/top.mk
 include flow/kit_update.mk
 include flow/eco.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 .PHONY: help clean FORCE
@@ -47,6 +48,7 @@ help:
 	@echo "lane-eco-views      abstract LEF and SS, TT and FF Liberty of the ECO'd spb_lane"
 	@echo "check-vt-eco        SLVT share and no banned instance in the ECO'd netlists"
 	@echo "check-banned-frozen-bad  the banned count on the frozen netlists, which must fail"
+	@echo "handoff             every view of both levels, frozen and ECO'd, under build/handoff"
 	@echo "signoff             everything to GDS, ECOs included, the sign-off command on the frozen"
 	@echo "                    and ECO'd configurations of both levels, own checks"
 	@echo "kit-update          banned cells, layer RC and extraction rules of the kit update"
