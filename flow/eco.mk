@@ -139,9 +139,11 @@ eco_flat_timing = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(TOP_FLAT_LIBS
   FLAT_LANE_NETLIST=$(LANE_ECO_BUILD)/4_finish.v FLAT_LANE_SPEF=$(LANE_ECO_BUILD)/4_finish.spef \
   sta -no_splash -exit scripts/flat_timing.tcl
 
-.PHONY: top-eco top-eco-flat-timing top-eco-clock-report top-eco-routed-check top-eco-equivalence
+.PHONY: top-eco top-eco-route top-eco-flat-timing top-eco-clock-report top-eco-routed-check top-eco-equivalence
 
 top-eco: $(TOP_ECO_GDS)
+
+top-eco-route: $(TOP_ECO_FINAL)
 
 top-eco-flat-timing: $(addprefix top-eco-flat-,$(TOP_FLAT_RUNS))
 

@@ -91,9 +91,14 @@ endef
 $(eval $(call top_route_stage,10_clock_tree,$(TOP_PLACED)))
 $(foreach i,2 3 4 5,$(eval $(call top_route_stage,$(word $(i),$(TOP_ROUTE_STAGES)),$(TOP_BUILD)/$(word $(shell expr $(i) - 1),$(TOP_ROUTE_STAGES)).odb)))
 
-# The router runs on more threads than the other stages.
+# The top's synthesis and its stages up to the detailed route run on the
+# router's threads, and the finish on the default. Each target names its
+# own count, because a count set on the detailed route alone would pass to
+# every prerequisite, the lane's stages too, and rebuild the lane whenever
+# make reached it through the top.
 TOP_ROUTE_THREADS ?= 8
-$(TOP_BUILD)/13_detail_route.odb: FLOW_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_NETLIST) $(addprefix $(TOP_BUILD)/,$(addsuffix .odb,$(TOP_STAGES) $(filter-out 14_finish,$(TOP_ROUTE_STAGES)))): \
+  private FLOW_THREADS = $(TOP_ROUTE_THREADS)
 
 TOP_TREE := $(TOP_BUILD)/11_tree_repair.odb
 TOP_ROUTED := $(TOP_BUILD)/13_detail_route.odb

@@ -8,7 +8,8 @@ check_last_netlist = $(shell ls $(BUILD)/$(1) 2>/dev/null | grep -E '^[0-9]+_[a-
 CHECK_LANE_NETLIST ?= $(call check_last_netlist,spb_lane)
 CHECK_TOP_NETLIST ?= $(call check_last_netlist,spb_top)
 
-# Set to 0 once the kit update has been applied.
+# The frozen netlists keep the banned cells. The ECO'd ones are held to
+# none by check-vt-eco.
 CHECK_MAX_BANNED ?=
 
 vt_check = python3 scripts/vt_check.py --liberty-dir $(CHECK_LIBERTY) --level $(1) \
