@@ -204,3 +204,21 @@ sim-scan-top-eco: $(LANE_ECO_ROUTED) $(TOP_ECO_FINAL)
 	$(MAKE) --no-print-directory sim-scan-top SCAN_BUILD=$(BUILD)/verification/scan_eco \
 	  SCAN_LANE_NETLIST=$(LANE_ECO_BUILD)/4_finish.v SCAN_TOP_NETLIST=$(TOP_ECO_BUILD)/4_finish.v \
 	  SCAN_LANE_REPORT=$(LANE_BUILD)/reports/scan_chains.txt
+
+# PICTURES
+LANE_ECO_ROUTED_PICTURE := $(LANE_ECO_BUILD)/spb_lane_eco_routed.png
+TOP_ECO_ROUTED_PICTURE := $(TOP_ECO_BUILD)/spb_top_eco_routed.png
+
+$(LANE_ECO_ROUTED_PICTURE): $(LANE_ECO_ROUTED) FORCE
+	@scripts/stage.sh $@ $(LANE_ECO_LOGS)/routed_picture.log $(LANE_ECO_ROUTED).sum flow/common/picture.tcl -- \
+	  env QT_QPA_PLATFORM=offscreen $(LANE_LAYOUT_SETTINGS) PICTURE_DEF=$(LANE_ECO_BUILD)/4_finish.def PICTURE_FILE=$@ \
+	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/common/picture.tcl
+
+$(TOP_ECO_ROUTED_PICTURE): $(TOP_ECO_FINAL) FORCE
+	@scripts/stage.sh $@ $(TOP_ECO_LOGS)/routed_picture.log $(TOP_ECO_FINAL).sum flow/common/picture.tcl -- \
+	  env QT_QPA_PLATFORM=offscreen $(TOP_LAYOUT_SETTINGS) ADDITIONAL_LEFS=$(LANE_ECO_VIEWS)/spb_lane.lef \
+	  PICTURE_DEF=$(TOP_ECO_BUILD)/4_finish.def PICTURE_FILE=$@ \
+	  openroad -no_splash -exit -threads $(FLOW_THREADS) flow/common/picture.tcl
+
+.PHONY: eco-routed-pictures
+eco-routed-pictures: $(LANE_ECO_ROUTED_PICTURE) $(TOP_ECO_ROUTED_PICTURE)
