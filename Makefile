@@ -69,7 +69,7 @@ SIGNOFF_CONFIGS := spb_lane spb_top spb_lane_eco spb_top_eco
 SIGNOFF_STEPS := lane-routed-check top-routed-check top-flat-timing top-clock-report top-check-floorplan \
   sim-scan-lane sim-scan-top sim-reset check-vt \
   lane-eco-routed-check top-eco-routed-check top-eco-flat-timing top-eco-clock-report \
-  sim-scan-lane-eco sim-scan-top-eco check-vt-eco check-banned-frozen-bad
+  sim-scan-lane-eco sim-scan-top-eco check-vt-eco check-banned-frozen-bad eco-rebuilds-check
 
 .PHONY: signoff
 signoff: lane-gds lane-views lane-eco lane-eco-views top-gds top-eco

@@ -6,12 +6,13 @@ LANE_ECO_LOGS := $(LANE_ECO_BUILD)/logs
 LANE_ECO_VIEWS := $(LANE_ECO_BUILD)/views
 ECO_KIT_FILES := $(KIT_BANNED) $(KIT_BUILD)/xp33_functions.csv $(KIT_BUILD)/layer_rc.tcl $(KIT_UPDATED_RULES)
 ECO_KIT_SETTINGS := KIT_BANNED=$(KIT_BANNED) KIT_FUNCTIONS=$(KIT_BUILD)/xp33_functions.csv \
-  KIT_LAYER_RC=$(KIT_BUILD)/layer_rc.tcl KIT_RULES=$(KIT_UPDATED_RULES) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+  KIT_LAYER_RC=$(KIT_BUILD)/layer_rc.tcl KIT_RULES=$(KIT_UPDATED_RULES) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+  ECO_REBUILDS=flow/eco/rebuilds.txt
 
 # LANE
 LANE_ECO_SETTINGS = $(LANE_ROUTE_SETTINGS) $(ECO_KIT_SETTINGS) \
   RESULTS_DIR=$(LANE_ECO_BUILD) REPORTS_DIR=$(LANE_ECO_BUILD)/reports ECO_START=$(LANE_ROUTED)
-LANE_ECO_TCL := flow/eco/eco.tcl flow/eco/lane/corners.tcl flow/common/flow.tcl $(LAYOUT_HOOKS) $(LANE_FUNC_SDC)
+LANE_ECO_TCL := flow/eco/eco.tcl flow/eco/rebuilds.txt flow/eco/lane/corners.tcl flow/common/flow.tcl $(LAYOUT_HOOKS) $(LANE_FUNC_SDC)
 
 $(LANE_ECO_BUILD)/1_swap.odb: $(LANE_ROUTED) $(KIT_SUMMARY) FORCE
 	@scripts/stage.sh $@ $(LANE_ECO_LOGS)/1_swap.log $(LANE_ROUTED).sum $(ECO_KIT_FILES) flow/eco/lane/1_swap.tcl $(LANE_ECO_TCL) -- \
@@ -89,7 +90,7 @@ TOP_ECO_SETTINGS = $(TOP_LAYOUT_SETTINGS) $(ECO_KIT_SETTINGS) \
   ADDITIONAL_LEFS=$(LANE_ECO_VIEWS)/spb_lane.lef ADDITIONAL_LIBS=$(LANE_ECO_VIEWS)/spb_lane_ss.lib \
   FAST_LIB_FILES='$(TOP_FF_LIBS)' FAST_ADDITIONAL_LIBS=$(LANE_ECO_VIEWS)/spb_lane_ff.lib \
   RESULTS_DIR=$(TOP_ECO_BUILD) REPORTS_DIR=$(TOP_ECO_BUILD)/reports ECO_START=$(TOP_FINAL)
-TOP_ECO_TCL := flow/eco/eco.tcl flow/eco/top/corners.tcl $(LAYOUT_HOOKS) flow/top/top.tcl flow/top/corners.tcl flow/top/config.tcl \
+TOP_ECO_TCL := flow/eco/eco.tcl flow/eco/rebuilds.txt flow/eco/top/corners.tcl $(LAYOUT_HOOKS) flow/top/top.tcl flow/top/corners.tcl flow/top/config.tcl \
   flow/top/geometry.tcl flow/common/flow.tcl $(TOP_FUNC_SDC)
 
 # The lane's frozen and ECO'd views come first: reached through the frozen
@@ -222,3 +223,16 @@ $(TOP_ECO_ROUTED_PICTURE): $(TOP_ECO_FINAL) FORCE
 
 .PHONY: eco-routed-pictures
 eco-routed-pictures: $(LANE_ECO_ROUTED_PICTURE) $(TOP_ECO_ROUTED_PICTURE)
+
+# REBUILD TABLE
+# Each rebuild must have its xp33 cell's truth table. A copy with two
+# faulty rows (tests/cases/eco) must fail.
+.PHONY: eco-rebuilds-check eco-rebuilds-bad
+
+eco-rebuilds-check:
+	python3 scripts/kit_update.py rebuilds --table flow/eco/rebuilds.txt --liberty-dir $(LIB_DIR)
+
+eco-rebuilds-bad:
+	@if python3 scripts/kit_update.py rebuilds --table tests/cases/eco/rebuilds_faulty.txt --liberty-dir $(LIB_DIR) > $(BUILD)/eco_rebuilds_bad.log 2>&1; \
+	then echo "the rebuild check passed a faulty table" >&2; exit 1; \
+	else grep FAIL $(BUILD)/eco_rebuilds_bad.log; echo "the rebuild check failed the faulty table, as it must"; fi

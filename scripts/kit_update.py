@@ -844,6 +844,76 @@ def report(arguments):
     pathlib.Path(arguments.out).write_text(text)
     print(text, end="")
 
+# REBUILDS
+# Each xp33-only function's rebuild from two cells must have the xp33
+# cell's truth table, use every one of its inputs and wire every input pin
+# of both new cells.
+def rebuild_table(path):
+    table = {}
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        text = line.split("#", 1)[0].strip()
+        if not text:
+            continue
+        match = re.match(r"^(\w+)\s+(\w+)\s+([^/]*)/\s*(\w+)\s+(.*)$", text)
+        if not match:
+            fail(f"{path}:{number}: line not understood: {line}")
+        function, first, first_pins, second, second_pins = match.groups()
+        maps = []
+        for pins in (first_pins, second_pins):
+            pairs = [pair.split("=") for pair in pins.split()]
+            if any(len(pair) != 2 for pair in pairs):
+                fail(f"{path}:{number}: a pin is not given as PIN=SOURCE: {line}")
+            maps.append(dict(pairs))
+        table[function] = (first, maps[0], second, maps[1])
+    return table
+
+
+def check_rebuilds(arguments):
+    cells, _ = kit_cells(arguments.liberty_dir)
+    table = rebuild_table(arguments.table)
+    faults = []
+    for function, (first, first_map, second, second_map) in sorted(table.items()):
+        old = cells.get(f"{function}xp33_ASAP7_75t_{arguments.flavor}")
+        parts = [cells.get(f"{name}_ASAP7_75t_{arguments.flavor}") for name in (first, second)]
+        if old is None or None in parts:
+            faults.append(f"{function}: a cell is missing from the kit")
+            continue
+        old_inputs, old_outputs = truth_table(old)
+        used = set()
+        tables = []
+        for part, pin_map, label in zip(parts, (first_map, second_map), ("first", "second")):
+            inputs, outputs = truth_table(part)
+            if set(pin_map) != set(inputs):
+                faults.append(f"{function}: the {label} cell {part['name']} has inputs {list(inputs)}, the table wires {sorted(pin_map)}")
+            sources = set(pin_map.values()) - {"mid"}
+            if not sources <= set(old_inputs):
+                faults.append(f"{function}: {sorted(sources - set(old_inputs))} are no inputs of {old['name']}")
+            used |= sources
+            tables.append((part, inputs, dict(outputs)))
+        if used != set(old_inputs):
+            faults.append(f"{function}: inputs {sorted(set(old_inputs) - used)} of {old['name']} are left open")
+        if any(f.startswith(function + ":") for f in faults):
+            continue
+        expected = dict(old_outputs)["Y"]
+        for index, bits in enumerate(itertools.product((0, 1), repeat=len(old_inputs))):
+            values = dict(zip(old_inputs, bits))
+            (_, first_inputs, first_out), (_, second_inputs, second_out) = tables
+            mid = first_out["Y"][int("".join(str(values[first_map[pin]]) for pin in first_inputs), 2)]
+            values["mid"] = mid
+            result = second_out["Y"][int("".join(str(values[second_map[pin]]) for pin in second_inputs), 2)]
+            if result != expected[index]:
+                faults.append(f"{function}: differs from {old['name']} at {dict(zip(old_inputs, bits))}")
+                break
+        else:
+            print(f"{function:8} {first} into {second} equals {old['name']} over {2 ** len(old_inputs)} input values")
+    if len(table) != arguments.expect:
+        faults.append(f"{len(table)} functions in {arguments.table}, expected {arguments.expect}")
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if faults:
+        sys.exit(1)
+    print(f"PASS {len(table)} rebuilds")
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -874,6 +944,13 @@ def main():
     command.add_argument("--scale", action="append", required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=check_spef)
+
+    command = commands.add_parser("rebuilds")
+    command.add_argument("--table", required=True)
+    command.add_argument("--liberty-dir", required=True)
+    command.add_argument("--flavor", default="L")
+    command.add_argument("--expect", type=int, default=18)
+    command.set_defaults(run=check_rebuilds)
 
     command = commands.add_parser("report")
     command.add_argument("--timing", required=True)

@@ -11,9 +11,9 @@ proc banned_cells {} {
   return $cells
 }
 
-# Estimates then foretell the updated extraction.
 source $::env(LAYOUT_HOOKS)
 
+# Estimates then foretell the updated extraction.
 proc use_updated_rc {} {
   source $::env(KIT_LAYER_RC)
   estimate_by_rules $::env(KIT_RULES)
@@ -49,28 +49,35 @@ proc stronger_drives {} {
 }
 
 # REBUILDS
-# The 18 functions that exist only at xp33, each as a first cell that
-# drives a new net (mid) and a second cell that drives the old output.
-# Pin maps give each new pin the old pin or net that it takes.
-set ::rebuilds {
-  A2O1A1I {AO21x1    {A1 A1 A2 A2 B B}                                       NAND2xp5  {A mid B C}}
-  AOI222  {AO222x2   {A1 A1 A2 A2 B1 B1 B2 B2 C1 C1 C2 C2}                   INVx1     {A mid}}
-  AOI311  {AO31x2    {A1 A1 A2 A2 A3 A3 B B}                                 NOR2xp67  {A mid B C}}
-  AOI321  {AO32x1    {A1 A1 A2 A2 A3 A3 B1 B1 B2 B2}                         NOR2xp67  {A mid B C}}
-  AOI32   {AO32x1    {A1 A1 A2 A2 A3 A3 B1 B1 B2 B2}                         INVx1     {A mid}}
-  AOI331  {AO33x2    {A1 A1 A2 A2 A3 A3 B1 B1 B2 B2 B3 B3}                   NOR2xp67  {A mid B C1}}
-  AOI332  {AO332x1   {A1 A1 A2 A2 A3 A3 B1 B1 B2 B2 B3 B3 C1 C1 C2 C2}       INVx1     {A mid}}
-  AOI333  {AO333x1   {A1 A1 A2 A2 A3 A3 B1 B1 B2 B2 B3 B3 C1 C1 C2 C2 C3 C3} INVx1     {A mid}}
-  AOI33   {AO33x2    {A1 A1 A2 A2 A3 A3 B1 B1 B2 B2 B3 B3}                   INVx1     {A mid}}
-  OAI222  {OA222x2   {A1 A1 A2 A2 B1 B1 B2 B2 C1 C1 C2 C2}                   INVx1     {A mid}}
-  OAI311  {OR3x1     {A A1 B A2 C A3}                                        NAND3x1   {A mid B B1 C C1}}
-  OAI321  {OR3x1     {A A1 B A2 C A3}                                        OAI211xp5 {A1 B1 A2 B2 B mid C C}}
-  OAI322  {OR3x1     {A A1 B A2 C A3}                                        OAI221xp5 {A1 B1 A2 B2 B1 C1 B2 C2 C mid}}
-  OAI32   {OR3x1     {A A1 B A2 C A3}                                        OAI21xp5  {A1 B1 A2 B2 B mid}}
-  OAI331  {OA331x1   {A1 A1 A2 A2 A3 A3 B1 B1 B2 B2 B3 B3 C1 C1}             INVx1     {A mid}}
-  OAI332  {OA332x1   {A1 A1 A2 A2 A3 A3 B1 B1 B2 B2 B3 B3 C1 C1 C2 C2}       INVx1     {A mid}}
-  OAI333  {OA333x1   {A1 A1 A2 A2 A3 A3 B1 B1 B2 B2 B3 B3 C1 C1 C2 C2 C3 C3} INVx1     {A mid}}
-  OAI33   {OA33x2    {A1 A1 A2 A2 A3 A3 B1 B1 B2 B2 B3 B3}                   INVx1     {A mid}}
+# The 18 functions that exist only at xp33, each rebuilt as a first cell
+# that drives a new net (mid) and a second cell that drives the old output.
+# Each pin of a new cell takes the old pin that the table names, or mid.
+proc read_rebuilds {} {
+  set channel [open $::env(ECO_REBUILDS)]
+  set rebuilds {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^(\w+)\s+(\w+)\s+([^/]*)/\s*(\w+)\s+(.*)$} $line -> function first_cell first second_cell second]} {
+      utl::error ECO 13 "$::env(ECO_REBUILDS): line not understood: $line"
+    }
+    set maps {}
+    foreach pins [list $first $second] {
+      set map {}
+      foreach pair $pins {
+        lassign [split $pair =] pin source
+        lappend map $pin $source
+      }
+      lappend maps $map
+    }
+    dict set rebuilds $function [list $first_cell [lindex $maps 0] $second_cell [lindex $maps 1]]
+  }
+  close $channel
+  if {[dict size $rebuilds] != 18} {
+    utl::error ECO 14 "expected 18 rebuilt functions, found [dict size $rebuilds]"
+  }
+  return $rebuilds
 }
 
 proc kit_master {cell flavor} {
@@ -118,6 +125,7 @@ proc replace_banned_cells {} {
   set block [ord::get_db_block]
   set banned [banned_cells]
   set drives [stronger_drives]
+  set rebuilds [read_rebuilds]
   set changed {}
   set nets {}
   set swapped 0
@@ -150,10 +158,10 @@ proc replace_banned_cells {} {
       continue
     }
 
-    if {![dict exists $::rebuilds $function]} {
+    if {![dict exists $rebuilds $function]} {
       utl::error ECO 6 "[$inst getName]: no rebuild is known for $name"
     }
-    lassign [dict get $::rebuilds $function] first_cell first_pins second_cell second_pins
+    lassign [dict get $rebuilds $function] first_cell first_pins second_cell second_pins
     set old {}
     foreach iterm [$inst getITerms] {
       dict set old [[$iterm getMTerm] getName] [$iterm getNet]
