@@ -104,7 +104,9 @@ Design review of the plan
        before the update in runs/lane-02 (+79.8, +283.0 and +257.5, +40.8
        ps); the update's capacitance on that layout moves the lane's worst
        setup from +44.7 to +42.3 ps (runs/kit-update-01); after the ECO
-       (planned)
+       (runs/eco-01, the layout tool's extraction with the updated rules)
+       +72.3, +226.8 and +260.1, +41.1 ps, against +81.4, +241.0 and
+       +264.9, +40.1 ps on the frozen lane-03 with the kit's rules
    * - 9
      - A ring reset one or two cycles after a node served a read left the
        old read data in place as if it were the answer.

@@ -40,10 +40,10 @@ Bits 255 to 141 of ``spec_data`` are driven low and can be left unconnected.
 Placement
 ---------
 
-The block is an L. Its bounding box is planned at 290 x 600 um, and its
-northeast quarter, about 145 x 300 um, is notched out for the module-link
-PHY. The first synthesis and placement will set the final outline, and the
-LEF view gives it.
+The block is an L with a bounding box of 301.968 x 589.680 um. Its
+northeast corner, 145.152 x 291.600 um above y = 298.080 um and east of
+x = 156.816 um, is notched out for the module-link PHY. The outline is
+frozen, the ECO kept it, and the LEF view gives it.
 
 - The block may be placed in orientation N or mirrored, never rotated,
   because the fins and the preferred routing directions must match.
@@ -221,39 +221,45 @@ Hand-off views
 --------------
 
 The block is handed over as its frozen design and as the same design after
-the kit update. The updated views are the ones to integrate.
+the kit update's ECO. The ECO'd views are the ones to integrate. ``make
+handoff`` builds every view of both levels, frozen and ECO'd, into
+``build/handoff/VERSION/LEVEL/`` (``frozen`` or ``eco``, ``spb_lane`` or
+``spb_top``).
 
-========== ============================================ ==============================
-view       contents                                     where it is built
-========== ============================================ ==============================
-LEF        lane abstract with outline, pins and         ``make lane-views``
-           obstructions                                 (``build/spb_lane/views``)
-Liberty    lane timing at SS, TT and FF, each written   ``make lane-views``
-           with its corner alone
-netlist    placed netlists with scan of both levels     ``make lane-place top-place``
-SDC        constraints for ``func`` and ``shift``       ``constraints/`` (committed)
-GDS        merged layouts of both levels                not built yet
-SPEF       parasitics at each extraction corner         not built yet
-========== ============================================ ==============================
+============================ ================================================ ==========================
+view                         contents                                         made by
+============================ ================================================ ==========================
+``LEVEL.gds``                layout merged with the kit's cells; the SRAMs    ``make lane-gds top-gds``,
+                             are empty cells, as the kit has no layout        ``lane-eco top-eco``
+``LEVEL.lef``                abstract with outline, pins and obstructions;    lane views stage, hand-off
+                             the top's obstructions follow the L, so the
+                             notch stays free
+``LEVEL_ss/tt/ff.lib``       timing at SS, TT and FF, each written in a       lane views stage, hand-off
+                             session with its corner alone, from the SDC
+                             without the driving cell
+``LEVEL.v``                  routed netlist with scan chains                  finish stage
+``LEVEL_ss/tt/ff.spef``      parasitics extracted by OpenRCX as sign-off      hand-off
+                             extracts; the kit has one set of rules, so the
+                             three files hold the same extraction
+``LEVEL.func.sdc``,          constraints of the two modes                     ``constraints/``
+``LEVEL.shift.sdc``
+``LEVEL.odb``, ``LEVEL.def`` routed database of the layout tool and its DEF   finish stage
+============================ ================================================ ==========================
 
-The views come from placed layouts with ideal clocks until the levels are
-routed.
+The frozen views come from the layouts signed off in runs/lane-03 and
+runs/top-08, extracted with the kit's rules. The ECO'd views come from the
+layouts signed off in runs/eco-01, extracted with the updated rules. The
+frozen top is given with the frozen lane's views, the ECO'd top with the
+ECO'd lane's. The top's timing views were built by ``make handoff`` and
+have not been timed against the flat design; the lane's views are the ones
+that the top was built and signed off with.
 
-Not yet signed off
-------------------
+Estimates
+~~~~~~~~~
 
-Both levels are synthesized and placed, and neither is routed or signed
-off. In particular:
-
-- the outlines and pin positions are those of the placed levels (lane
-  139.536 x 86.4 um, the L's bounding box 301.968 x 589.680 um) and are not
-  frozen yet,
-- the timing of every path to or from an SRAM rests on the kit's single
-  typical SRAM model and stays an estimate after sign-off,
-- the IR drop rests on 2.5 mW per SRAM macro and on the activity of the
-  sustained testbench run,
-- the kit update has not been applied.
-
-Until sign-off passes at both levels, each open item is listed with its
-figure in ``signoff/pending``, and the README states that the block is not
-signed off.
+The kit's ``fakeram_256x64`` view has a single typical table, which serves
+every corner. Every figure of a path to or from an SRAM is therefore an
+estimate: the lane's SRAM paths, the arcs of the lane's and the top's
+timing views that pass through them, and the IR drop and power, which take
+2.5 mW per SRAM macro. The SRAMs have no layout, so the GDS holds empty
+cells in their place and the DRC and LVS figures do not cover them.

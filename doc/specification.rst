@@ -691,6 +691,19 @@ sign-off's, and after the update it puts the lane at +37.9 ps and the top
 alone at +6.3 ps. The repair must leave positive slack in both extractions,
 and the same measurement is repeated on the ECO's databases.
 
+ECO result
+----------
+
+The ECO followed the plan above, with the changes that its run record
+(ECO 01) gives. The swap kept the wires of 2,028 lane and 3,042 top
+instances whose next drive has the same width and pin shapes. The rebuilt
+second cell keeps the old instance's name and place. Repair changes only
+the cells that it repairs, and the top's hold repair pads only ends that
+miss. Both ECO'd levels give SIGNOFF PASS in their own configurations with
+no banned instance: the lane at +45.4 ps of setup at SS and +8.0 ps of hold
+at FF, against +46.4 and +7.5 ps frozen, and the top at +20.3 and +8.5 ps,
+against +16.8 and +8.1 ps.
+
 Checks outside the sign-off command
 -----------------------------------
 

@@ -33,12 +33,14 @@ kit-update-01 lane (new RC)     routed        +42.3    0        +9.6      n/a   
 kit-update-01 top (new RC)      routed        -0.3     -0.3     +5.0      n/a          n/a   as top-06
 kit-update-01 lane-03 (new RC)  routed        +36.2    0        +8.8      n/a          n/a   as lane-03
 kit-update-01 top-08 (new RC)   routed        +8.6     0        +8.2      n/a          n/a   as top-08
+eco-01 lane (SIGNOFF PASS)      routed, GDS   +45.4    0        +8.0      0            0     139.536 x 86.4 um, 78.8%
+eco-01 top (SIGNOFF PASS)       routed, GDS   +20.3    0        +8.5      0            0     301.968 x 589.680 um
 =============================== ============= ======== ======== ========= ============ ===== ===========================
 
 DRC is the router's count of violations after detailed routing, and hold is
 at FF once a level has a clock tree. Routed figures are the sign-off
 command's timing where a sign-off run reached it (lane-02, the last top-05
-row, top-06, lane-03 and top-08), otherwise the flow's own. The kit-update
+row, top-06, lane-03, top-08 and eco-01), otherwise the flow's own. The kit-update
 rows time the frozen layouts with the updated capacitance, extracted as
 sign-off extracts. Hold-01 and verification-02 have no row, since their
 layouts are those of lane-03 and top-08.

@@ -42,3 +42,18 @@ spb_top,setup_slack_ns,0.016832
 spb_top,synth_cells,13237
 spb_top,timed_endpoints,24670
 spb_top,wire_length_um,454950
+spb_top_eco,bench_drain_records_per_kcycle,1000
+spb_top_eco,bench_records_per_kcycle,4000
+spb_top_eco,cell_area_um2,3891.61
+spb_top_eco,core_area_um2,176143
+spb_top_eco,die_area_um2,178064
+spb_top_eco,excepted_endpoints,8
+spb_top_eco,exceptions,6
+spb_top_eco,hold_slack_ns,0.008514
+spb_top_eco,max_delays_ns,1
+spb_top_eco,period_ns,0.714
+spb_top_eco,power_mw,290.634
+spb_top_eco,setup_slack_ns,0.020268
+spb_top_eco,synth_cells,13237
+spb_top_eco,timed_endpoints,24670
+spb_top_eco,wire_length_um,455273

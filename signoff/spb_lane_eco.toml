@@ -34,15 +34,15 @@ rcx = "build/kit_update/rcx_patterns.rules"
 # FROZEN LAYOUT
 # The ECO starts from the frozen routed lane and keeps its ports, pins,
 # pin order, outline and clock tree, and the places of its macros and
-# taps. Standard cells may move within their rows: banned cells swapped
-# for wider drives, the second cells of rebuilt ones, and the cells that
-# timing repair resizes (logic, registers, repair and port buffers) are
-# legalized beside their old places where their rows have no room there.
+# taps. Standard cells may move: banned cells swapped for wider drives,
+# the second cells of rebuilt ones, and the cells that timing repair
+# resizes (logic, registers, repair and port buffers) are legalized beside
+# their old places where there is no room for them there.
 [frozen]
 start = "build/spb_lane/14_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["_*_", "*$_*", "remap*", "rebuffer*", "output*", "load_slew*"]
-reason = "swapped, rebuilt and resized standard cells are legalized in their rows; macros, taps and the clock tree stay"
+reason = "swapped, rebuilt and resized standard cells are legalized beside their old places; macros, taps and the clock tree stay"
 
 [[mode]]
 name = "func"

@@ -34,13 +34,13 @@ rcx = "build/kit_update/rcx_patterns.rules"
 # The ECO starts from the frozen routed top and keeps its ports, pins, pin
 # order, L outline and clock tree, and the places of the eight lanes and
 # every tap, register and hold buffer. Logic cells and repair buffers may
-# move within their rows: banned cells swapped for wider drives and cells
-# that timing repair resizes are legalized beside their old places.
+# move: banned cells swapped for wider drives and cells that timing repair
+# resizes are legalized beside their old places.
 [frozen]
 start = "build/spb_top/14_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["_*_", "rebuffer*", "max_length*"]
-reason = "swapped and resized standard cells are legalized in their rows; the lanes, taps, registers and clock tree stay"
+reason = "swapped and resized standard cells are legalized beside their old places; the lanes, taps, registers and clock tree stay"
 
 [[mode]]
 name = "func"
