@@ -191,6 +191,19 @@ Own checks on the ECO'd levels
   check-banned-frozen-bad``: 11,917 and 5,386 banned).
 - Routed checks (``make lane-eco-routed-check top-eco-routed-check``): no
   router marker, no unrouted net, no negative slack at SS or FF.
+- Clock report of the ECO'd top (``make top-eco-clock-report``), func at
+  SS, against the frozen top's:
+
+  .. code-block:: text
+
+     ports      clock     registers   worst offset (ps)   limit (ps)
+     records    clk            2088              -32.5         35.7    (frozen -33.4)
+     spectra    clk             148              -12.1         35.7    (frozen -12.6)
+     ring       ring_clk        324               10.6        500.0    (frozen 11.4)
+
+- Every own step of ``make signoff`` (18 steps, frozen and ECO'd) was run
+  on this build one after the other, outside a clean checkout: all passed.
+  The two flat timing steps took 29 and 26 minutes.
 
 CI
 --
@@ -205,8 +218,11 @@ the first clone's own inputs (20 and 22 s).
 Not checked
 -----------
 
-- Sign-off's DRC ran on the windows it drew in each run; no further draws
-  were made on the ECO'd layouts.
+- Sign-off's DRC ran on the windows it drew. On the ECO'd lane five more
+  draws (``--only drc --seed N`` for seeds 2 to 6, 36 of 126 windows each)
+  passed; the draws overlap, and how many windows they cover together was
+  not counted. The ECO'd top was checked only on the 366 of 1,829 windows
+  of its sign-off run.
 - The lane's ``[frozen]`` exception allows logic cells, registers, repair
   and port buffers to move, and the top's logic cells and repair buffers.
   The ECO moved 3,630 of them in the lane; where a moved cell went was not
