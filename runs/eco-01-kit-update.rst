@@ -208,9 +208,11 @@ Own checks on the ECO'd levels
 CI
 --
 
-A clean clone of commit ``b5ace95`` ran ``.ci/run`` with an empty HOME: 35
-passed, 0 failed, in 32 minutes of steps with the top's sign-off run beside
-it. The ECO steps took about 6 minutes of that. A clone before it failed
+A clean clone of commit ``f1aa410`` ran ``.ci/run`` with an empty HOME: 37
+passed, 0 failed, in 30 minutes of steps with nothing else running. The
+ECO steps, the rebuild check among them, took about 6 minutes of that. A
+clone of ``b5ace95`` before it gave 35 passed, 0 failed, in 32 minutes
+beside the top's sign-off run. A clone before it failed
 the lane ECO's equivalence step with no proof after 798 s, while the disk
 was full; the same job passed at 28 s in the next clone and twice more on
 the first clone's own inputs (20 and 22 s).
