@@ -49,6 +49,7 @@ help:
 	@echo "check-vt-eco        SLVT share and no banned instance in the ECO'd netlists"
 	@echo "check-banned-frozen-bad  the banned count on the frozen netlists, which must fail"
 	@echo "handoff             every view of both levels, frozen and ECO'd, under build/handoff"
+	@echo "release             make signoff with the sign-off command's release bars (--release)"
 	@echo "signoff             everything to GDS, ECOs included, the sign-off command on the frozen"
 	@echo "                    and ECO'd configurations of both levels, own checks"
 	@echo "kit-update          banned cells, layer RC and extraction rules of the kit update"
@@ -64,7 +65,10 @@ clean:
 # Rebuilds both levels to GDS, frozen and after the kit update's ECO, runs
 # the sign-off command on each level's frozen and ECO'd configuration, and
 # then the project's own checks of what it does not measure. Every step
-# runs, and the target fails if any of them failed.
+# runs, and the target fails if any of them failed. SIGNOFF_FLAGS passes
+# options to the sign-off command: make release sets --release, under
+# which every check runs and no pending row may excuse a failure.
+SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS := spb_lane spb_top spb_lane_eco spb_top_eco
 SIGNOFF_STEPS := lane-routed-check top-routed-check top-flat-timing top-clock-report top-check-floorplan \
   sim-scan-lane sim-scan-top sim-reset check-vt \
@@ -75,7 +79,11 @@ SIGNOFF_STEPS := lane-routed-check top-routed-check top-flat-timing top-clock-re
 signoff: lane-gds lane-views lane-eco lane-eco-views top-gds top-eco
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config || status=1; \
+	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config || status=1; \
 	done; \
 	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	exit $$status
+
+.PHONY: release
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
