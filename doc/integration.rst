@@ -249,6 +249,8 @@ view                         contents                                         ma
 The frozen views come from the layouts signed off in runs/lane-03 and
 runs/top-08, extracted with the kit's rules. The ECO'd views come from the
 layouts signed off in runs/eco-01, extracted with the updated rules. The
+build of release 1.0 (runs/release-1.0) gave the same four layouts, byte
+for byte in their DEFs, and signed them off again under the release bars. The
 frozen top is given with the frozen lane's views, the ECO'd top with the
 ECO'd lane's. The top's timing views were built by ``make handoff`` and
 have not been timed against the flat design; the lane's views are the ones

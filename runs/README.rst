@@ -35,12 +35,18 @@ kit-update-01 lane-03 (new RC)  routed        +36.2    0        +8.8      n/a   
 kit-update-01 top-08 (new RC)   routed        +8.6     0        +8.2      n/a          n/a   as top-08
 eco-01 lane (SIGNOFF PASS)      routed, GDS   +45.4    0        +8.0      0            0     139.536 x 86.4 um, 78.8%
 eco-01 top (SIGNOFF PASS)       routed, GDS   +20.3    0        +8.5      0            0     301.968 x 589.680 um
+release-1.0 lane (PASS)         routed, GDS   +46.4    0        +7.5      0            0     as lane-03
+release-1.0 top (PASS)          routed, GDS   +16.8    0        +8.1      0            0     as top-08
+release-1.0 lane ECO (PASS)     routed, GDS   +45.4    0        +8.0      0            0     as eco-01
+release-1.0 top ECO (PASS)      routed, GDS   +20.3    0        +8.5      0            0     as eco-01
 =============================== ============= ======== ======== ========= ============ ===== ===========================
 
 DRC is the router's count of violations after detailed routing, and hold is
 at FF once a level has a clock tree. Routed figures are the sign-off
 command's timing where a sign-off run reached it (lane-02, the last top-05
-row, top-06, lane-03, top-08 and eco-01), otherwise the flow's own. The kit-update
+row, top-06, lane-03, top-08, eco-01 and release-1.0), otherwise the flow's own. The kit-update
 rows time the frozen layouts with the updated capacitance, extracted as
 sign-off extracts. Hold-01 and verification-02 have no row, since their
-layouts are those of lane-03 and top-08.
+layouts are those of lane-03 and top-08. The release-1.0 rows are the
+sign-off command's runs under its release bars on a build from a clean
+clone, whose layouts are those of lane-03, top-08 and eco-01.

@@ -1,0 +1,140 @@
+Release 1.0: make release from a clean clone
+============================================
+
+Commit ``971a0d4`` was cloned into a new folder, with ``build`` a link to
+an empty folder, and ``make release`` ran there once, on 2026-12-26 from
+07:18 to 11:18 UTC (``real 240m16s``), with no other build or sign-off
+run beside it. ``make release`` is ``make signoff`` with ``--release``
+passed to the sign-off command: every check runs, and no pending row may
+excuse a failure. It rebuilt both levels to GDS, frozen and after the kit
+update's ECO, ran the sign-off command on the four configurations one
+after the other, and then the project's 18 own steps. It ended with exit
+status 0.
+
+Build
+-----
+
+Synthesis, both layouts, both ECOs, the lane's views and the GDS files
+took 11 minutes (07:18 to 07:28). The DEFs of all four databases
+(``spb_lane/14_finish.def``, ``spb_top/14_finish.def``,
+``spb_lane_eco/4_finish.def``, ``spb_top_eco/4_finish.def``) and both lane
+GDS files are byte for byte those of the build that lane-03, top-08 and
+eco-01 signed off. The two top GDS files differ from that build only in
+their date stamps: every other GDS record is the same, compared record by
+record with the BGNLIB and BGNSTR dates left out. The release build's
+global routes end with no overflow at both levels (stage logs).
+
+After the run, ``make eco-routed-pictures`` in the release clone drew
+both ECO'd levels: each picture is byte for byte the one from which
+``doc/images/spb_lane_eco_routed.png`` and ``spb_top_eco_routed.png`` were
+scaled down in eco-01.
+
+Sign-off
+--------
+
+================== ============== ======== ============ ========================
+configuration      verdict        checks   ended (UTC)  not applicable
+================== ============== ======== ============ ========================
+``spb_lane``       SIGNOFF PASS   30       07:41        frozen, antenna,
+                                                        rebuilt, levels
+``spb_top``        SIGNOFF PASS   31       08:39        frozen, antenna, faults
+``spb_lane_eco``   SIGNOFF PASS   31       08:50        antenna, rebuilt, levels
+``spb_top_eco``    SIGNOFF PASS   32       09:52        antenna, faults
+================== ============== ======== ============ ========================
+
+Each report.json says ``"release": true``. The record check compared each
+run's main figures with ``runs/signoff.csv`` (the rows of lane-03, top-08
+and eco-01) and passed at all four (16, 17, 16 and 17 items). Every figure
+in the table below is the same to its last digit as in those runs.
+
+.. code-block:: text
+
+   SIGNOFF PASS spb_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS spb_top: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS spb_lane_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   PASS  frozen       7 of 7 items passed
+           note: placement: frozen.except allows 3878 changes
+   SIGNOFF PASS spb_top_eco: 32 passed; not applicable: antenna, faults
+   PASS  frozen       7 of 7 items passed
+           note: placement: frozen.except allows 102 changes
+   PASS  drc          3 of 3 items passed, 3712 s
+           note: the deck ran on 366 of the die's 1829 windows; --seed draws others
+   PASS  record       17 of 17 items passed, 0 s
+
+=================================== ============ ============ ============ ============
+figure (sign-off command)           lane         top          lane ECO     top ECO
+=================================== ============ ============ ============ ============
+setup, func, SS                     +46.4 ps     +16.8 ps     +45.4 ps     +20.3 ps
+setup, shift, SS                    +158.6 ps    +263.7 ps    +132.4 ps    +237.0 ps
+hold, func and shift, FF            +7.5 ps      +8.1 ps      +8.0 ps      +8.5 ps
+placed cells                        33,758       28,309       34,296       28,318
+cell area                           4,878.6 um2  3,875.0 um2  5,083.6 um2  3,891.6 um2
+utilization                         76.8%        57.1%        78.8%        57.2%
+static IR drop                      0.37%        1.77%        0.42%        1.81%
+power on the sustained workload     34.4 mW      284.8 mW     35.1 mW      290.6 mW
+sign-off DRC violations             0            0            0            0
+router violations                   0            0            0            0
+port skew                           9.2 ps       27.7 ps      9.3 ps       26.4 ps
+clock pin slew                      31.3 ps      30.8 ps      32.4 ps      32.8 ps
+line / branch coverage              100 / 99.2%  100 / 99.3%  100 / 99.2%  100 / 99.3%
+mutants caught, all                 29 of 30     30 of 30     29 of 30     30 of 30
+mutants caught, control logic       20 of 20     19 of 20     20 of 20     19 of 20
+records per 1,000 cycles            500          4,000        500          4,000
+cells after synthesis               29,420       13,237       29,420       13,237
+=================================== ============ ============ ============ ============
+
+The survivors are lane mutant 15 and top mutant 97, both in
+``signoff/pending``. The lane's RTL comparison in the sign-off command is
+not a full proof: 1,087 of 19,768 compare points in the frozen lane and
+1,083 in the ECO'd one rest on 20,000 random cycles. The equivalence
+proofs of ``make lane-equivalence`` and ``lane-eco-equivalence`` are not
+among ``make signoff``'s steps and were not run here.
+
+Own steps
+---------
+
+All 18 passed, in this order, from 09:52 to 11:18:
+
+.. code-block:: text
+
+   lane-routed-check      PASS spb_lane ss setup slack: +40.1 ps, ff hold slack: +7.6 ps, 0 markers, 0 unrouted
+   top-routed-check       PASS spb_top ss setup slack: +16.4 ps, ff hold slack: +8.1 ps, 0 markers, 0 unrouted
+   top-flat-timing        PASS flat func SS, between registers: setup WNS 33.3 ps, TNS 0.0 ps, hold WNS 25.4 ps
+                          PASS flat func FF, between registers: setup WNS 289.7 ps, TNS 0.0 ps, hold WNS 8.2 ps
+                          PASS flat shift SS, between registers: setup WNS 861.6 ps, TNS 0.0 ps, hold WNS 32.4 ps
+                          PASS flat shift FF, between registers: setup WNS 930.5 ps, TNS 0.0 ps, hold WNS 10.1 ps
+   top-clock-report       records clk 2088 registers, worst offset -33.4 ps, limit 35.7 ps (func SS)
+   top-check-floorplan    check_floorplan: all checks passed (channels 10.800 and 11.664 um)
+   sim-scan-lane          BENCH PASS
+   sim-scan-top           BENCH PASS
+   sim-reset              BENCH PASS (top), BENCH PASS (lane)
+   check-vt               spb_top: SLVT cells 1181 (4.17%, at most 28%), 0 SLVT flops, latches, clock gates
+   lane-eco-routed-check  PASS spb_lane_eco ss setup slack: +41.1 ps, ff hold slack: +8.3 ps
+   top-eco-routed-check   PASS spb_top_eco ss setup slack: +18.7 ps, ff hold slack: +8.5 ps
+   top-eco-flat-timing    PASS flat func SS, between registers: setup WNS 36.1 ps, TNS 0.0 ps, hold WNS 26.3 ps
+                          PASS flat func FF, between registers: setup WNS 280.7 ps, TNS 0.0 ps, hold WNS 8.5 ps
+                          PASS flat shift SS, between registers: setup WNS 854.4 ps, TNS 0.0 ps, hold WNS 32.9 ps
+                          PASS flat shift FF, between registers: setup WNS 927.0 ps, TNS 0.0 ps, hold WNS 10.9 ps
+   top-eco-clock-report   records clk 2088 registers, worst offset -32.5 ps, limit 35.7 ps (func SS)
+   sim-scan-lane-eco      BENCH PASS
+   sim-scan-top-eco       BENCH PASS
+   check-vt-eco           spb_top: SLVT cells 1260 (4.45%), 0 SLVT flops, latches, clock gates, 0 banned
+                          spb_lane: SLVT cells 0, 0 banned
+   check-banned-frozen-bad  FAIL 11917 banned instances ... failed the frozen spb_lane, as it must
+                            FAIL 5386 banned instances ... failed the frozen spb_top, as it must
+   eco-rebuilds-check     PASS 18 rebuilds
+
+The lines are shortened from the steps' output; the routed-level checks'
+slacks are the flow's own, from its extraction, and the flat timing runs
+read both levels' netlists with their parasitics.
+
+Not run or not checked here
+---------------------------
+
+- The equivalence proofs of the routed netlists (``make lane-equivalence
+  top-equivalence lane-eco-equivalence top-eco-equivalence``) are not
+  steps of ``make signoff``; their EQUIVALENT results are from lane-03,
+  top-08 and eco-01.
+- Sign-off's DRC ran on the windows that each run drew: 36 of 126 in the
+  lane and 366 of 1,829 at the top.
+- ``make handoff`` is not part of ``make release``.
