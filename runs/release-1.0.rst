@@ -3,8 +3,10 @@ Release 1.0: make release from a clean clone
 
 Commit ``971a0d4`` was cloned into a new folder, with ``build`` a link to
 an empty folder, and ``make release`` ran there once, on 2026-12-26 from
-07:18 to 11:18 UTC (``real 240m16s``), with no other build or sign-off
-run beside it. ``make release`` is ``make signoff`` with ``--release``
+07:18 to 11:18 UTC (``real 240m16s``). No other build or sign-off run
+ran beside its build and its four sign-off runs; from 10:02, beside its
+own steps, a DRC draw on the ECO'd top ran in the working build (seed 2,
+below). ``make release`` is ``make signoff`` with ``--release``
 passed to the sign-off command: every check runs, and no pending row may
 excuse a failure. It rebuilt both levels to GDS, frozen and after the kit
 update's ECO, ran the sign-off command on the four configurations one
@@ -88,7 +90,7 @@ The survivors are lane mutant 15 and top mutant 97, both in
 not a full proof: 1,087 of 19,768 compare points in the frozen lane and
 1,083 in the ECO'd one rest on 20,000 random cycles. The equivalence
 proofs of ``make lane-equivalence`` and ``lane-eco-equivalence`` are not
-among ``make signoff``'s steps and were not run here.
+among ``make signoff``'s steps; they were run after it (below).
 
 Own steps
 ---------
@@ -128,13 +130,41 @@ The lines are shortened from the steps' output; the routed-level checks'
 slacks are the flow's own, from its extraction, and the flat timing runs
 read both levels' netlists with their parasitics.
 
+After the run
+-------------
+
+In the release clone, after ``make release`` had ended and on its build:
+
+- ``make lane-equivalence top-equivalence lane-eco-equivalence
+  top-eco-equivalence`` (11:23 to 11:25): all four routed netlists
+  EQUIVALENT to the RTL, each proof's certificate accepted by the checker,
+  with ``scan_en`` held at 0 and the SRAMs (and at the top the lanes)
+  compared at their pins.
+- ``make handoff`` (4 minutes): every view of both levels, frozen and
+  ECO'd, in ``build/handoff/{frozen,eco}/{spb_lane,spb_top}/``: GDS, LEF,
+  Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each
+  mode, database and DEF (13 files a level).
+
+CI (``.ci/run``) on a clean clone of ``e2cc8a8``, the commit that first
+added this record, with an empty HOME: 37 passed, 0 failed, in 30 minutes
+44 seconds, beside the DRC draw of seed 3.
+
+In the working build (the same layouts), two more draws of sign-off's DRC
+on the ECO'd top (``signoff run signoff/spb_top_eco.toml --only drc
+--seed N -j 8``, each 366 of 1,829 windows):
+
+=========== ============== =========================
+seed        result         time
+=========== ============== =========================
+2           PASS, 0        81 minutes
+3           PASS, 0        76 minutes, beside CI
+=========== ============== =========================
+
 Not run or not checked here
 ---------------------------
 
-- The equivalence proofs of the routed netlists (``make lane-equivalence
-  top-equivalence lane-eco-equivalence top-eco-equivalence``) are not
-  steps of ``make signoff``; their EQUIVALENT results are from lane-03,
-  top-08 and eco-01.
 - Sign-off's DRC ran on the windows that each run drew: 36 of 126 in the
-  lane and 366 of 1,829 at the top.
-- ``make handoff`` is not part of ``make release``.
+  lane and 366 of 1,829 at the top in each run. How many of the top's
+  windows the three draws cover together was not counted.
+- The top's hand-off timing views were built but not timed against the
+  flat design.
