@@ -254,6 +254,14 @@ The kit's timing view of the macro has a single typical table (218 ps from
 clock to read data and 50 ps of setup, whatever the corner). Every figure for
 a path to or from the SRAM pins is therefore an estimate, at every corner.
 
+The kit's view also charges the macro's clock pin on every rising edge,
+whether ``ce_in`` is high or not, and sign-off adds 2.5 mW for each macro.
+At full load a bank is read once and written once in every four cycles, so
+the clock gate of release 1.1 removes about half of the clock-pin energy.
+Every power figure for the SRAMs, and the saving, is an estimate: a
+production macro's view, which would charge an edge with ``ce_in`` low far
+less, would revise both.
+
 Spectrum queue
 --------------
 
@@ -384,6 +392,26 @@ bridges' ring sides and the scan flops of the ring domain.
 Large register groups (coefficient rows, queue entries, pipeline stages) are
 clocked through ``clock_gate``, which wraps the kit's LVT ``ICGx1`` with its
 test enable tied to ``scan_en``. Synthesis infers gates for the rest.
+
+From release 1.1 each SRAM is clocked through a ``clock_gate`` of its own
+inside ``spectrum_ram``. Its enable is the macro's chip-enable register
+(``enable``, which drives ``ce_in``). That register loads ``read | write`` on
+the edge before the access, so the gate's latch takes the enable while
+``clk`` is low and passes exactly the edges on which ``ce_in`` is high. The
+gate's test enable is ``scan_en``, as at every other gate, so the macro is
+clocked in every shift cycle. The gated clock adds no cycle to the
+accumulator loop: the read is still on edge 1 and the write on edge 4.
+
+In the lane, each SRAM's gate takes its clock two buffer levels above the
+leaf that clocks the SRAM's pin registers (``address``, ``enable``,
+``write_enable``). The macro therefore sees its edge before those registers
+and the write-data registers do, by about the delay of the leaf level less
+that of the gate. Their paths then meet the macro's 50 ps of hold with
+little or no delay, and the read data leaves earlier. The enable's own path
+is a register to the gate's latch input, with a full cycle less the
+macro's lead, and its hold is met because the gate's clock arrives before
+the register's. Release 1.0 clocks each SRAM from a ``BUFx4`` on that leaf
+and keeps its 50 ps of hold with delay cells on every SRAM input.
 
 The only crossings are the bridges' request and acknowledge and the reset
 pins. Each passes a ``sync_cell`` chain and is bounded by

@@ -269,6 +269,7 @@ module spectrum_acc #(
       spectrum_ram u_ram (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .read          (bank_read[b]),
         .write         (bank_write[b]),
         .read_address  (queued_cluster[7:0]),

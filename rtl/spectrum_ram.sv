@@ -1,7 +1,10 @@
 // One spectrum SRAM with its address and control registers beside the pins.
+// The macro is clocked through a clock gate, so that it sees an edge only
+// in a cycle in which it reads or writes.
 module spectrum_ram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        read,
   input  logic        write,
   input  logic [7:0]  read_address,
@@ -13,6 +16,7 @@ module spectrum_ram (
   logic [7:0] address;
   logic       enable;
   logic       write_enable;
+  logic       macro_clk;
 
   // PIN REGISTERS
   always_ff @(posedge clk) begin
@@ -41,12 +45,24 @@ module spectrum_ram (
     end
   end
 
+  // MACRO CLOCK
+  // The enable register is loaded on the edge before the access, so the
+  // gate's latch takes it while clk is low and passes exactly the access
+  // edge. In scan shift the test enable opens the gate, as at every other
+  // gate of the design.
+  clock_gate u_gate_macro (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
     .rd_out  (read_data),
     .addr_in (address),
     .we_in   (write_enable),
     .wd_in   (write_data),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable)
   );
 

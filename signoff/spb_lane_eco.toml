@@ -1,5 +1,5 @@
 include = "signoff/spb_lane.limits.toml"
-design = "designs/spb_lane.json"
+design = "designs/spb_lane_1_0.json"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,5 +1,5 @@
 include = ["signoff/spb_top.limits.toml", "signoff/spb_top.power.toml"]
-design = "designs/spb_top.json"
+design = "designs/spb_top_1_0.json"
 
 [[macro]]
 name = "fakeram_256x64"
