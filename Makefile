@@ -5,7 +5,22 @@ FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_HOME ?= /opt/signoff
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# RELEASES
+# Release 1.1 is built by default, under build/release-1.1. RELEASE=1.0
+# builds release 1.0, frozen and ECO'd, under build/ from its own RTL and
+# settings. Sign-off reports of both stand under build/signoff.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
 BUILD := build
+else ifeq ($(RELEASE),1.1)
+BUILD := build/release-1.1
+else
+$(error RELEASE must be 1.0 or 1.1)
+endif
+SIGNOFF_OUT := build/signoff
+KIT_BUILD := build/kit_update
+KIT_SUMMARY := $(KIT_BUILD)/summary.txt
 
 include tools/flow.mk
 include tools/sim.mk

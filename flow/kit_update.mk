@@ -1,4 +1,3 @@
-KIT_BUILD := $(BUILD)/kit_update
 KIT_LOGS := $(KIT_BUILD)/logs
 
 # UPDATE
@@ -10,7 +9,6 @@ KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 KIT_LIBERTY := $(sort $(wildcard $(LIB_DIR)/*.lib $(LIB_DIR)/*.lib.gz))
 KIT_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 KIT_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-KIT_SUMMARY := $(KIT_BUILD)/summary.txt
 KIT_BANNED := $(KIT_BUILD)/banned_cells.txt
 KIT_UPDATED_RULES := $(KIT_BUILD)/rcx_patterns.rules
 
@@ -51,7 +49,7 @@ KIT_FROZEN ?=
 ifeq ($(KIT_FROZEN),)
 KIT_LANE := $(LANE_BUILD)
 KIT_TOP := $(TOP_BUILD)
-KIT_SIGNOFF := $(BUILD)/signoff
+KIT_SIGNOFF := $(SIGNOFF_OUT)
 KIT_FROZEN_TARGETS := $(LANE_ROUTED) $(TOP_FINAL) lane-views
 else
 KIT_LANE := $(KIT_FROZEN)/spb_lane

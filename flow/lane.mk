@@ -3,6 +3,12 @@ LANE_SYNTH := $(LANE_BUILD)/synth
 LANE_LOGS := $(LANE_BUILD)/logs
 LANE_VIEWS := $(LANE_BUILD)/views
 
+# GLOBAL ROUTE
+# Tracks held back on M2 to M6 in the global route. Release 1.1 holds back
+# fewer: its lane overflowed by one track at the east SRAM column's pin edge
+# at 0.25, where release 1.0 had delay cells on every SRAM input.
+LANE_GLOBAL_ROUTE_ADJUSTMENT := $(if $(filter 1.1,$(RELEASE)),0.2,0.25)
+
 # LIBRARIES
 # Synthesis and placement use the LVT cells at SS alone.
 lvt_libs = $(LIB_DIR)/asap7sc7p5t_AO_LVT_$(1)_nldm_211120.lib.gz \
@@ -25,10 +31,27 @@ LANE_CLOCK_GATE := ICGx1_ASAP7_75t_L
 # asynchronous flop.
 LANE_LAYOUT_DONT_USE := DFFHQ* DFFLQ* DFFASRHQNx1_* SDFL* DHL* DLL*
 
+# KIT UPDATE
+# Release 1.1 is built on the updated kit: the banned xp33 cells are never
+# used, and the flow estimates wires with the updated layer RC. Release 1.0
+# keeps the kit as it was and takes the update by ECO.
+ifeq ($(RELEASE),1.1)
+LANE_DONT_USE += *xp33_*
+LANE_LAYOUT_DONT_USE += *xp33_*
+RELEASE_LAYOUT_SETTINGS = LAYER_RC=$(KIT_BUILD)/layer_rc.tcl RAM_GATE_LEVELS=4 LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+RELEASE_LAYOUT_INPUTS = $(KIT_SUMMARY)
+RELEASE_LAYOUT_FILES = $(KIT_BUILD)/layer_rc.tcl
+endif
+
 # SOURCES
 LANE_RTL := rtl/spb_lane.sv rtl/lane_input.sv rtl/slot_control.sv rtl/bin_diff.sv rtl/coef_bank.sv \
   rtl/unfold_array.sv rtl/unfold_norm.sv rtl/spectrum_acc.sv rtl/spectrum_ram.sv rtl/lane_output.sv \
   rtl/ring_node.sv rtl/ring_bridge.sv rtl/clock_gate.sv rtl/sync_cell.sv
+
+# Release 1.0's accumulator and SRAM wrapper, before the SRAM clock gate.
+ifeq ($(RELEASE),1.0)
+LANE_RTL := $(patsubst rtl/spectrum_%.sv,rtl/release_1_0/spectrum_%.sv,$(LANE_RTL))
+endif
 LANE_FUNC_SDC := constraints/spb_lane.func.sdc
 LANE_SHIFT_SDC := constraints/spb_lane.shift.sdc
 
@@ -56,15 +79,15 @@ LANE_LAYOUT_SETTINGS = DESIGN_NAME=spb_lane \
   SDC_FILE=$(LANE_FUNC_SDC) \
   SYNTH_NETLIST=$(LANE_NETLIST) \
   RESULTS_DIR=$(LANE_BUILD) \
-  REPORTS_DIR=$(LANE_BUILD)/reports
+  REPORTS_DIR=$(LANE_BUILD)/reports$(if $(RELEASE_LAYOUT_SETTINGS), $(RELEASE_LAYOUT_SETTINGS))
 
 LANE_STAGES := 1_floorplan 2_macros 3_pins 4_grid 5_scan_swap 6_global_place 7_scan_stitch 8_repair 9_detail_place
 LANE_COMMON_TCL := flow/common/flow.tcl flow/common/scan.tcl
 
 # $(call lane_stage,STAGE,PREVIOUS_TARGET,MORE_INPUTS)
 define lane_stage
-$(LANE_BUILD)/$(1).odb: $(2) FORCE
-	@scripts/stage.sh $$@ $(LANE_LOGS)/$(1).log $(2).sum flow/lane/$(1).tcl $(LANE_COMMON_TCL) $(LANE_FUNC_SDC) $(3) -- \
+$(LANE_BUILD)/$(1).odb: $(2) $(RELEASE_LAYOUT_INPUTS) FORCE
+	@scripts/stage.sh $$@ $(LANE_LOGS)/$(1).log $(2).sum flow/lane/$(1).tcl $(LANE_COMMON_TCL) $(LANE_FUNC_SDC) $(3) $(RELEASE_LAYOUT_FILES) -- \
 	  $$(call layout,flow/lane/$(1).tcl,$$(LANE_LAYOUT_SETTINGS))
 endef
 
@@ -76,12 +99,12 @@ LANE_PLACED := $(LANE_BUILD)/9_detail_place.odb
 
 # CLOCK TREE AND ROUTING
 # From the clock tree on, every stage times SS and FF together.
-LANE_ROUTE_SETTINGS = $(LANE_LAYOUT_SETTINGS) FAST_LIB_FILES='$(call lvt_libs,FF)'
+LANE_ROUTE_SETTINGS = $(LANE_LAYOUT_SETTINGS) FAST_LIB_FILES='$(call lvt_libs,FF)' GLOBAL_ROUTE_ADJUSTMENT=$(LANE_GLOBAL_ROUTE_ADJUSTMENT)
 
 # $(call lane_route_stage,STAGE,PREVIOUS_TARGET,MORE_INPUTS)
 define lane_route_stage
-$(LANE_BUILD)/$(1).odb: $(2) FORCE
-	@scripts/stage.sh $$@ $(LANE_LOGS)/$(1).log $(2).sum flow/lane/$(1).tcl flow/lane/corners.tcl flow/lane/stage_report.tcl flow/lane/report.tcl $(LANE_COMMON_TCL) $(LANE_FUNC_SDC) $(3) -- \
+$(LANE_BUILD)/$(1).odb: $(2) $(RELEASE_LAYOUT_INPUTS) FORCE
+	@scripts/stage.sh $$@ $(LANE_LOGS)/$(1).log $(2).sum flow/lane/$(1).tcl flow/lane/corners.tcl flow/lane/stage_report.tcl flow/lane/report.tcl $(LANE_COMMON_TCL) $(LANE_FUNC_SDC) $(3) $(RELEASE_LAYOUT_FILES) -- \
 	  $$(call layout,flow/lane/$(1).tcl,$$(LANE_ROUTE_SETTINGS))
 endef
 

@@ -56,15 +56,15 @@ TOP_LAYOUT_SETTINGS = DESIGN_NAME=spb_top \
   SDC_FILE=$(TOP_FUNC_SDC) \
   SYNTH_NETLIST=$(TOP_NETLIST) \
   RESULTS_DIR=$(TOP_BUILD) \
-  REPORTS_DIR=$(TOP_BUILD)/reports
+  REPORTS_DIR=$(TOP_BUILD)/reports$(if $(RELEASE_LAYOUT_SETTINGS), $(RELEASE_LAYOUT_SETTINGS))
 
 TOP_STAGES := 1_floorplan 2_macros 3_pins 4_grid 5_scan_swap 6_global_place 7_scan_stitch 8_repair 9_detail_place
 TOP_COMMON_TCL := flow/common/flow.tcl flow/common/scan.tcl flow/top/scan_chains.tcl flow/top/top.tcl flow/top/config.tcl flow/top/geometry.tcl flow/top/report.tcl
 
 # $(call top_stage,STAGE,PREVIOUS_TARGET)
 define top_stage
-$(TOP_BUILD)/$(1).odb: $(2) FORCE
-	@scripts/stage.sh $$@ $(TOP_LOGS)/$(1).log $(2).sum $(TOP_LANE_LEF) $(TOP_LANE_TIMING) flow/top/$(1).tcl $(TOP_COMMON_TCL) $(TOP_FUNC_SDC) -- \
+$(TOP_BUILD)/$(1).odb: $(2) $(RELEASE_LAYOUT_INPUTS) FORCE
+	@scripts/stage.sh $$@ $(TOP_LOGS)/$(1).log $(2).sum $(TOP_LANE_LEF) $(TOP_LANE_TIMING) flow/top/$(1).tcl $(TOP_COMMON_TCL) $(TOP_FUNC_SDC) $(RELEASE_LAYOUT_FILES) -- \
 	  $$(call layout,flow/top/$(1).tcl,$$(TOP_LAYOUT_SETTINGS))
 endef
 
@@ -83,8 +83,8 @@ TOP_ROUTE_STAGES := 10_clock_tree 11_tree_repair 12_global_route 13_detail_route
 
 # $(call top_route_stage,STAGE,PREVIOUS_TARGET)
 define top_route_stage
-$(TOP_BUILD)/$(1).odb: $(2) FORCE
-	@scripts/stage.sh $$@ $(TOP_LOGS)/$(1).log $(2).sum $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_LANE_FF_LIB) flow/top/$(1).tcl flow/top/corners.tcl $(TOP_COMMON_TCL) $(TOP_FUNC_SDC) -- \
+$(TOP_BUILD)/$(1).odb: $(2) $(RELEASE_LAYOUT_INPUTS) FORCE
+	@scripts/stage.sh $$@ $(TOP_LOGS)/$(1).log $(2).sum $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_LANE_FF_LIB) flow/top/$(1).tcl flow/top/corners.tcl $(TOP_COMMON_TCL) $(TOP_FUNC_SDC) $(RELEASE_LAYOUT_FILES) -- \
 	  $$(call layout,flow/top/$(1).tcl,$$(TOP_LAYOUT_SETTINGS) $$(TOP_CORNER_SETTINGS))
 endef
 

@@ -56,6 +56,9 @@ proc read_constraints {} {
   }
 
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::env(LAYER_RC)]} {
+    source $::env(LAYER_RC)
+  }
 }
 
 proc check_constraints {} {

@@ -8,13 +8,28 @@ set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
 # The tree builder would give the four SRAMs a tree of their own, clocked
-# well before the registers. Their clock pins are taken off clk here and
-# hung on the register tree once it stands.
+# well before the registers. Where an SRAM is clocked straight from clk,
+# its clock pin is taken off the net and hung on the register tree once
+# it stands. Where its own clock gate clocks it, the gate's clock input
+# is taken off instead and tapped higher up the register tree.
 set rams {}
+set ram_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+    continue
+  }
+  set gate ""
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq ""} {
     [$inst findITerm clk] disconnect
     lappend rams $inst
+  } else {
+    [$gate findITerm CLK] disconnect
+    lappend ram_gates $inst $gate
   }
 }
 
@@ -52,6 +67,51 @@ foreach ram $rams {
   $buffer setPlacementStatus PLACED
   utl::info FLW 41 "$name clocked from [$leaf getName] by [$buffer getName]"
   incr index
+}
+global_connect
+
+# Each SRAM clock gate takes its clock RAM_GATE_LEVELS buffers above the
+# leaf of its SRAM's write enable register. The macro then sees its edge
+# before the registers that drive its pins, so their paths meet the SRAM's
+# 50 ps of hold without delay cells, and its read data leaves earlier.
+set ram_gate_master ICGx8DC_ASAP7_75t_L
+
+proc tree_net_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+foreach {ram gate} $ram_gates {
+  regsub {u_macro$} [$ram getName] {write_enable$_SDFF_PP0_} register_name
+  set register [$block findInst $register_name]
+  if {$register eq "NULL"} {
+    utl::error FLW 43 "[$ram getName] has no write enable register $register_name"
+  }
+  set tap [tree_net_above [[$register findITerm CLK] getNet] $::env(RAM_GATE_LEVELS)]
+  [$gate findITerm CLK] connect $tap
+
+  # An ICGx1 away from the macro drives its 26 fF clock pin with 150 ps
+  # of slew at FF. A stronger gate stands near the pin instead, 4 um out
+  # in the channel, because closer in it blocks the access to the SRAM's
+  # neighbouring pins and the global route overflows.
+  $gate swapMaster [[ord::get_db] findMaster $ram_gate_master]
+  set pin_box [[$ram findITerm clk] getBBox]
+  set width [[$gate getMaster] getWidth]
+  set offset [expr {[$ram getOrient] eq "MY" ? int(4.0 * $dbu) : -int(4.0 * $dbu) - $width}]
+  $gate setLocation [expr {[$pin_box xMin] + $offset}] [$pin_box yMin]
+  $gate setPlacementStatus PLACED
+  utl::info FLW 44 "[$gate getName] clocked from [$tap getName]"
 }
 global_connect
 

@@ -10,7 +10,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Signals and clocks stay on M2 to M6, the lane's own layers, and M7 is
 # left to the top. Clock wires start at M4, above the densest pin access.
 set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M2-M6 $::env(GLOBAL_ROUTE_ADJUSTMENT)
 
 # GLOBAL ROUTE
 set congestion [report_file 12_global_route_congestion.rpt]
@@ -22,8 +22,16 @@ report_worst_slack -min
 # REPAIR
 # Wires from the global route move slack by a few ps. Repairs are routed
 # again incrementally, so the guides stay whole for the detailed route.
+# With the layout hooks, setup repair changes only the cells of paths
+# below its margin: sized up on paths that met, cells cost hold repair
+# hundreds of delay cells.
 global_route -start_incremental
-repair_timing -setup -setup_margin 25
+set setup_scope {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+  set setup_scope [failing_paths_only]
+}
+repair_timing -setup -setup_margin 25 {*}$setup_scope
 repair_timing -hold -hold_margin 10
 
 # Hold buffers are weak delay cells (HB*xp67), and some drive the write
