@@ -256,11 +256,14 @@ a path to or from the SRAM pins is therefore an estimate, at every corner.
 
 The kit's view also charges the macro's clock pin on every rising edge,
 whether ``ce_in`` is high or not, and sign-off adds 2.5 mW for each macro.
-At full load a bank is read once and written once in every four cycles, so
-the clock gate of release 1.1 removes about half of the clock-pin energy.
-Every power figure for the SRAMs, and the saving, is an estimate: a
-production macro's view, which would charge an edge with ``ce_in`` low far
-less, would revise both.
+With the clock gate of release 1.1 a macro is charged only on its accesses.
+At 16 columns a bank is read once and written once in four cycles, so the
+gate removes half of the clock-pin energy. At 32 columns a stream of records
+to one bank clocks that bank on every edge and removes nothing there, while
+the other bank stays idle. The saving therefore follows the workload's bank
+split, and every power figure for the SRAMs, the saving included, is an
+estimate: a production macro's view, which would charge an edge with
+``ce_in`` low far less, would revise both.
 
 Spectrum queue
 --------------
@@ -395,23 +398,33 @@ test enable tied to ``scan_en``. Synthesis infers gates for the rest.
 
 From release 1.1 each SRAM is clocked through a ``clock_gate`` of its own
 inside ``spectrum_ram``. Its enable is the macro's chip-enable register
-(``enable``, which drives ``ce_in``). That register loads ``read | write`` on
-the edge before the access, so the gate's latch takes the enable while
-``clk`` is low and passes exactly the edges on which ``ce_in`` is high. The
+(``enable``), which alone drives ``ce_in`` and loads ``read | write`` on the
+edge before every access. ``write`` covers record write-backs, zero
+write-backs on last-subframe records and the 256 writes of the clearing
+sweep, so the gate passes exactly the edges on which ``ce_in`` is high. The
 gate's test enable is ``scan_en``, as at every other gate, so the macro is
-clocked in every shift cycle. The gated clock adds no cycle to the
-accumulator loop: the read is still on edge 1 and the write on edge 4.
+clocked in every shift cycle, as in release 1.0. The gated clock adds no
+cycle to the accumulator loop: the read is still on edge 1 and the write on
+edge 4.
 
-In the lane, each SRAM's gate takes its clock two buffer levels above the
-leaf that clocks the SRAM's pin registers (``address``, ``enable``,
-``write_enable``). The macro therefore sees its edge before those registers
-and the write-data registers do, by about the delay of the leaf level less
-that of the gate. Their paths then meet the macro's 50 ps of hold with
-little or no delay, and the read data leaves earlier. The enable's own path
-is a register to the gate's latch input, with a full cycle less the
-macro's lead, and its hold is met because the gate's clock arrives before
-the register's. Release 1.0 clocks each SRAM from a ``BUFx4`` on that leaf
-and keeps its 50 ps of hold with delay cells on every SRAM input.
+In the lane the gate is an ``ICGx8DC`` beside the macro's clock pin, with no
+buffer between them, and it takes its clock four buffer levels above the
+leaf that clocks the SRAM's ``write_enable`` register. An ``ICGx1`` there
+would drive the pin's 26 fF with about 150 ps of slew at FF and clock the
+macro after its pin registers. The macro sees its edge before its pin
+registers (``address``, ``enable``, ``write_enable``) and the write-data
+register U. That lead must be positive at FF, where the macro's 50 ps of hold
+binds, and it is bounded from above by the read path into R1, whose hold
+margin is the macro's 218 ps from clock to read data (typical view) less the
+lead. The gate's enable path runs from ``enable`` to the gate's latch with a
+full cycle less the gate's clock lead, and its hold is met because the
+gate's clock never arrives after the register's. Release 1.0 clocks each
+SRAM from a ``BUFx4`` on that leaf and meets the 50 ps with delay cells on
+every SRAM input.
+
+Scan shift clocks every SRAM with shifting values on its pins, so the
+spectra, and the coefficient rows that have no reset, are lost. After scan,
+both resets and a coefficient load must precede functional use.
 
 The only crossings are the bridges' request and acknowledge and the reset
 pins. Each passes a ``sync_cell`` chain and is bounded by
