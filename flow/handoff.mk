@@ -1,16 +1,23 @@
 # HAND-OFF
-# Every view of both levels, frozen and ECO'd, in one folder:
-# build/handoff/VERSION/LEVEL/. The frozen top is given with the frozen
-# lane's views, the ECO'd top with the ECO'd lane's.
+# Every view of both levels in one folder, HANDOFF/VERSION/LEVEL/: release
+# 1.1 under build/release-1.1/handoff/release-1.1, and with RELEASE=1.0
+# release 1.0 frozen and ECO'd under build/handoff. The frozen top is
+# given with the frozen lane's views, the ECO'd top with the ECO'd lane's.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_VERSIONS := frozen eco
 HANDOFF_CORNERS := ss tt ff
+ifeq ($(RELEASE),1.1)
+HANDOFF_VERSIONS := release-1.1
+HANDOFF_LEVELS := lane-gds lane-views top-gds
+else
+HANDOFF_VERSIONS := frozen eco
+HANDOFF_LEVELS := lane-gds lane-views lane-eco lane-eco-views top-gds top-eco
+endif
 
 # Routed database, stage name and extraction rules of each level.
 handoff_lane_dir = $(if $(filter eco,$(1)),$(LANE_ECO_BUILD),$(LANE_BUILD))
 handoff_top_dir = $(if $(filter eco,$(1)),$(TOP_ECO_BUILD),$(TOP_BUILD))
 handoff_stage = $(if $(filter eco,$(1)),4_finish,14_finish)
-handoff_rules = $(if $(filter eco,$(1)),$(KIT_UPDATED_RULES),$(KIT_RULES))
+handoff_rules = $(if $(filter eco release-1.1,$(1)),$(KIT_UPDATED_RULES),$(KIT_RULES))
 handoff_lane_views = $(if $(filter eco,$(1)),$(LANE_ECO_VIEWS),$(LANE_VIEWS))
 handoff_lane_gds = $(if $(filter eco,$(1)),$(LANE_ECO_GDS),$(LANE_GDS))
 handoff_top_gds = $(if $(filter eco,$(1)),$(TOP_ECO_GDS),$(TOP_GDS))
@@ -98,8 +105,12 @@ HANDOFF_BUILT := $(foreach version,$(HANDOFF_VERSIONS),$(HANDOFF)/work/$(version
 
 .PHONY: handoff
 
-handoff: lane-gds lane-views lane-eco lane-eco-views top-gds top-eco $(HANDOFF_BUILT)
+handoff: $(HANDOFF_LEVELS) $(HANDOFF_BUILT)
+ifeq ($(RELEASE),1.1)
+	$(call handoff_copy,release-1.1)
+else
 	$(call handoff_copy,frozen)
 	$(call handoff_copy,eco)
+endif
 	@for version in $(HANDOFF_VERSIONS); do for level in spb_lane spb_top; do \
 	  echo "$$version/$$level: $$(ls $(HANDOFF)/$$version/$$level | tr '\n' ' ')"; done; done

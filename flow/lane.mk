@@ -8,6 +8,7 @@ LANE_VIEWS := $(LANE_BUILD)/views
 # fewer: its lane overflowed by one track at the east SRAM column's pin edge
 # at 0.25, where release 1.0 had delay cells on every SRAM input.
 LANE_GLOBAL_ROUTE_ADJUSTMENT := $(if $(filter 1.1,$(RELEASE)),0.2,0.25)
+LANE_SECOND_HOLD_DELAY_CELLS := $(if $(filter 1.1,$(RELEASE)),yes,no)
 
 # LIBRARIES
 # Synthesis and placement use the LVT cells at SS alone.
@@ -99,7 +100,8 @@ LANE_PLACED := $(LANE_BUILD)/9_detail_place.odb
 
 # CLOCK TREE AND ROUTING
 # From the clock tree on, every stage times SS and FF together.
-LANE_ROUTE_SETTINGS = $(LANE_LAYOUT_SETTINGS) FAST_LIB_FILES='$(call lvt_libs,FF)' GLOBAL_ROUTE_ADJUSTMENT=$(LANE_GLOBAL_ROUTE_ADJUSTMENT)
+LANE_ROUTE_SETTINGS = $(LANE_LAYOUT_SETTINGS) FAST_LIB_FILES='$(call lvt_libs,FF)' GLOBAL_ROUTE_ADJUSTMENT=$(LANE_GLOBAL_ROUTE_ADJUSTMENT) \
+  SECOND_HOLD_DELAY_CELLS=$(LANE_SECOND_HOLD_DELAY_CELLS)
 
 # $(call lane_route_stage,STAGE,PREVIOUS_TARGET,MORE_INPUTS)
 define lane_route_stage
@@ -199,7 +201,7 @@ lane-views: $(LANE_VIEWS)/spb_lane.lef $(LANE_VIEWS)/spb_lane_ss.lib $(LANE_VIEW
 lane-picture: $(LANE_PICTURE)
 
 lane-early: $(LANE_PLACED)
-	signoff run signoff/spb_lane.toml --early $(LANE_BUILD)/9_detail_place.def --out $(BUILD)/signoff_lane_early
+	signoff run signoff/$(LANE_CONFIG).toml --early $(LANE_BUILD)/9_detail_place.def --out $(BUILD)/signoff_lane_early
 
 # The proof holds scan_en at 0, as the functional mode does, and leaves out
 # the scan outputs, because the chains are stitched after synthesis.

@@ -256,7 +256,7 @@ top-check-floorplan-bad: $(TOP_PLACED) $(LANE_PLACED)
 	@echo "check_floorplan failed the faulty top in every faulted check, as it must"
 
 top-early: $(TOP_PLACED)
-	signoff run signoff/spb_top.toml --early $(TOP_BUILD)/9_detail_place.def --out $(BUILD)/signoff_top_early
+	signoff run signoff/$(TOP_CONFIG).toml --early $(TOP_BUILD)/9_detail_place.def --out $(BUILD)/signoff_top_early
 
 # The lanes' scan inputs and the scan outputs are left out of the proof:
 # the chains are stitched after synthesis, and the functional mode holds
