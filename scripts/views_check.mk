@@ -17,14 +17,16 @@ VIEWS_OUT ?= $(BUILD)/views_check
 VIEWS_THREADS ?= 4
 VIEWS_TIMEOUT ?= 3600
 
-# The tolerance is derived in the integration notes (Hand-off views).
+# The few picoseconds cover the view's table interpolation between its
+# slew and load points and its rounding. The percentage covers paths timed
+# through the lane's own view, whose error grows with the path's delay.
 VIEWS_TOLERANCE_PS ?= 5
 VIEWS_TOLERANCE_PERCENT ?= 1
 
 views_at = $(subst CORNER,$(2),$(1))
 views_upper = $(shell echo $(1) | tr a-z A-Z)
 views_session = timeout $(VIEWS_TIMEOUT) sta -threads $(VIEWS_THREADS) -no_splash -exit scripts/views_check.tcl
-views_compare = python3 scripts/views_check.py compare --flat $(1) --view $(2) --name '$(3)' \
+views_compare = python3 scripts/views_check.py compare --flat $(1) --view $(2) --name "$(3)" \
   --tolerance-ps $(VIEWS_TOLERANCE_PS) --tolerance-percent $(VIEWS_TOLERANCE_PERCENT) --report $(4)
 
 # The view's SDC is the functional one without its driving cell, as the
