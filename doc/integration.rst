@@ -252,9 +252,38 @@ layouts signed off in runs/eco-01, extracted with the updated rules. The
 build of release 1.0 (runs/release-1.0) gave the same four layouts, byte
 for byte in their DEFs, and signed them off again under the release bars. The
 frozen top is given with the frozen lane's views, the ECO'd top with the
-ECO'd lane's. The top's timing views were built by ``make handoff`` and
-have not been timed against the flat design; the lane's views are the ones
-that the top was built and signed off with.
+ECO'd lane's. The lane's views are the ones that the top was built and signed
+off with. The top's timing views were timed against the flat design at
+SS, TT and FF (runs/views-01).
+
+Timing views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-views-check`` reads each corner's view of the top in the timer,
+as the one instance of a harness, and times the routed top with every lane
+read from its own netlist and parasitics, both under the functional SDC
+without the driving cell and with the scan enable free, as the view was
+written. Each side drops the clock uncertainty, which the view leaves to
+the chip, and the 1,000 ps bound of the reset ports, which a view cannot
+hold, so each reset port is held to its synchronizer's setup. Port delays
+are zero against one clock at a time. The check compares:
+
+- each input's setup and hold requirement against ``clk`` and
+  ``ring_clk``, rising and falling,
+- each output's delay from its clock, the latest at setup analysis and the
+  earliest at hold analysis,
+- arcs from an input to an output (there are none), and the port list.
+
+The view's delay arcs are nominal and take the 5% derate where the chip
+applies it, while its setup and hold values already hold the derate, so
+the view agrees with the flat design only when the chip times the block
+with the same derates. The outputs ``spec_data[255:141]`` are tied low and
+have no arc on either side.
+
+The check fails on a missing port, an arc on one side only, a difference
+beyond the tolerance or an incomplete report. ``make
+top-views-check-bad`` requires it to fail on two faulty copies of the SS
+view.
 
 Estimates
 ~~~~~~~~~

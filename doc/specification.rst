@@ -713,6 +713,7 @@ Our own scripts cover what the sign-off command does not measure:
 - SLVT share and the banned-instance count,
 - clock skew and insertion at the top,
 - flat timing across the levels,
+- the top's timing views against flat timing at SS, TT and FF,
 - a scan shift simulation through every chain,
 - a four-state reset simulation in which no control output is unknown after
   reset.
