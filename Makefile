@@ -28,6 +28,7 @@ MEASURE_TOP_DIR ?= $(BUILD)/spb_top
 MEASURE_LANE_SIGNOFF ?= $(SIGNOFF_OUT)/spb_lane_1_1
 MEASURE_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/spb_top_1_1
 CHECK_MAX_BANNED ?= 0
+VIEWS_DIR ?= $(BUILD)/handoff/release-1.1
 endif
 
 # Each level's sign-off configuration for the early checks.
@@ -45,6 +46,7 @@ include flow/eco.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/measure.mk
+include scripts/views_check.mk
 
 .PHONY: help clean FORCE
 FORCE:
@@ -110,10 +112,11 @@ clean:
 SIGNOFF_FLAGS ?=
 ifeq ($(RELEASE),1.1)
 SIGNOFF_CONFIGS := spb_lane_1_1 spb_top_1_1
-SIGNOFF_BUILDS := lane-gds lane-views top-gds release-1.0-build
+SIGNOFF_BUILDS := lane-gds lane-views top-gds handoff release-1.0-build
 SIGNOFF_STEPS := lane-routed-check top-routed-check top-flat-timing top-clock-report top-check-floorplan \
   sim-scan-lane sim-scan-top sim-reset check-vt release-1.0-banned-bad \
-  lane-equivalence top-equivalence release-1.0-rebuild-check measure measure-bad
+  lane-equivalence top-equivalence release-1.0-rebuild-check measure measure-bad \
+  top-views-check top-views-check-bad
 else
 SIGNOFF_CONFIGS := spb_lane spb_top spb_lane_eco spb_top_eco
 SIGNOFF_BUILDS := lane-gds lane-views lane-eco lane-eco-views top-gds top-eco
@@ -154,13 +157,13 @@ release-1.0-build:
 	@$(MAKE) --no-print-directory RELEASE=1.0 lane-gds lane-views lane-eco lane-eco-views top-gds top-eco
 
 release-1.0-rebuild-check: release-1.0-build
-	@cd build && sha256sum --check --strict ../$(RELEASE_1_0_HASHES)
+	@cd build && sha256sum --check --strict $(CURDIR)/$(RELEASE_1_0_HASHES)
 
 release-1.0-hashes:
 	@cd build && sha256sum spb_lane/synth/spb_lane.v spb_lane/14_finish.def spb_lane/14_finish.v spb_lane/spb_lane.gds \
 	  spb_lane_eco/4_finish.def spb_lane_eco/4_finish.v spb_lane_eco/spb_lane.gds \
 	  spb_top/synth/spb_top.v spb_top/14_finish.def spb_top/14_finish.v spb_top_eco/4_finish.def spb_top_eco/4_finish.v \
-	  > ../$(RELEASE_1_0_HASHES)
+	  > $(CURDIR)/$(RELEASE_1_0_HASHES)
 
 # The banned count must fail on release 1.0's frozen netlists.
 release-1.0-banned-bad: release-1.0-build

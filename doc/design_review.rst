@@ -163,3 +163,125 @@ Second review of the plan
        lane is enabled, and a core reset discards them.
      - ``spb_top_tb +test=core_reset``: exactly four records taken during
        the sweep and processed in order
+
+Review of the release 1.1 clocking
+----------------------------------
+
+Release 1.1 clocks each SRAM through a clock gate of its own and cuts the
+clock insertion delay. The plan's Clocks and Spectrum memory sections, with
+the requirements and Interface, were worked through again with concrete
+cases and the kit's Liberty numbers, and without the RTL or the scripts.
+Figures for the SRAM pins rest on the macro's typical-only view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 34 8 30 25
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 14
+     - The plan's ``clock_gate`` wraps ``ICGx1``. Driving the macro's 26 fF
+       clock pin, it gives about 150 ps of slew and 73 ps of delay at FF,
+       so the macro is clocked after its pin registers and its inputs miss
+       the 50 ps of hold by about 27 ps at FF without delay cells.
+     - critical
+     - The lane's flow turns each SRAM gate into an ``ICGx8DC`` beside the
+       clock pin, with no buffer between them, and taps its clock three
+       buffer levels above the pin registers' leaf.
+     - ``make lane-hold-split`` on the tree stage: no SRAM input below the
+       10 ps target (296 with the gate on the leaf, 64 below zero one level
+       lower); ``spb_lane_1_1`` slack, electrical and clocks checks at FF
+       and SS (runs/power-02)
+   * - 15
+     - The plan defined the macro's lead by tree levels, twice and
+       differently, with no figure and no bound. One level of lead leaves
+       the FF hold at -14 ps, and too much lead eats the read path's hold
+       margin.
+     - major
+     - The plan now requires a positive lead at FF and bounds it by the
+       macro's clock-to-read-data less the read path's hold. The lead is
+       measured at every corner with the insertion figures.
+     - ``make measure-insertion``: SRAM clock pins against the registers
+       at SS and FF (runs/power-02); hold at the SRAM pins and at R1 in
+       ``spb_lane_1_1``. No script holds the lead to a window.
+   * - 16
+     - At 32 columns record B reads a bank on the edge on which record A
+       writes the other macro pair's data back. With the macro's edge
+       early, a zero-delay netlist simulation could take the macro's
+       unknown write-edge read data into R1.
+     - minor
+     - The lead stays far below the macro's 218 ps from clock to read data,
+       so R1's hold holds by timing. The model returns unknown data only on
+       a write edge of the same macro.
+     - ``+test=back_to_back`` at both levels on the RTL and, in the sign-off
+       command's gate-level run, on the netlist; hold at R1 in
+       ``spb_lane_1_1``. No timing-annotated simulation is run.
+   * - 17
+     - The plan did not say that the gate's enable covers the clearing
+       sweep and the zero write-back of a last-subframe record. A sweep
+       write that bypassed ``enable`` would be suppressed by the gate.
+     - major
+     - ``enable`` is the only source of ``ce_in``; it loads ``read | write``
+       and ``write`` includes the sweep. The plan says so.
+     - ``+test=core_reset``, ``+test=both_resets`` and ``+test=workload``
+       at both levels; the one-port assertion in every run
+   * - 18
+     - With ``scan_en`` as the test enable, every shift edge clocks all 32
+       macros with shifting address, data and enables, so the spectra and
+       the coefficients are lost, and the plan did not say so.
+     - minor
+     - The plan states that both resets and a coefficient load must follow
+       scan before functional use.
+     - ``make sim-scan-lane sim-scan-top`` shift every chain through the
+       gates. Resuming traffic after a scan pattern is not simulated.
+   * - 19
+     - The plan gave the enable path as a full cycle less the macro's lead.
+       It is a full cycle less the gate's clock lead, and the case that
+       fails is the opposite one: a gate clocked after ``enable`` would
+       take the next cycle's enable and suppress a read.
+     - minor
+     - Wording corrected. The gate's clock is taken above the register's
+       leaf, so it never arrives after the register's.
+     - The clock-gating setup and hold checks at each gate's ``ENA`` at SS
+       and FF in ``spb_lane_1_1``
+   * - 20
+     - The plan set no insertion figures and no order of work for cutting
+       the insertion delay, though the top's record-port budgets and its
+       tightest path (``rec7_data[91]``, +8.6 ps after the kit update)
+       count from the mean clock arrival.
+     - major
+     - The plan gives the insertion of each level at SS and FF and the
+       order: lane first, its views one corner a session, then the top
+       balanced against them.
+     - ``make measure-insertion``; the port budget and port skew checks of
+       ``spb_top_1_1``; ``make top-flat-timing`` in both modes at SS and FF
+   * - 21
+     - A lane whose insertion changes while the top is balanced against
+       stale views clocks its port registers early or late against the
+       top's slices; the boundary hold margins are 6 to 8 ps.
+     - major
+     - The top is synthesized and laid out against the views of the lane
+       that it instantiates, rebuilt by make whenever the lane changes.
+     - Port skew in ``spb_top_1_1``; ``make top-flat-timing`` (flat hold
+       across the levels at FF, scan and ring hops included)
+   * - 22
+     - The plan did not say how release 1.1 relates to the kit update's
+       ECO, which must keep the frozen RTL and scripts.
+     - minor
+     - Release 1.1 is a new build on the updated kit, with no kit ECO.
+       Release 1.0's RTL and settings stay, and make rebuilds its frozen
+       and ECO'd databases.
+     - ``make release-1.0-rebuild-check``: release 1.0's netlists, DEFs
+       and lane GDS equal those of its release build byte for byte
+   * - 23
+     - The plan claimed that the gate saves half of the SRAMs' clock-pin
+       energy. At 32 columns a stream to one bank clocks that bank on
+       every edge and saves nothing there.
+     - minor
+     - The plan ties the saving to the workload's bank split and marks it
+       as an estimate of the typical-only view.
+     - ``power`` in ``spb_lane_1_1`` and ``spb_top_1_1`` on the sustained
+       workload; ``make measure-power`` by group (runs/power-02)

@@ -408,7 +408,7 @@ cycle to the accumulator loop: the read is still on edge 1 and the write on
 edge 4.
 
 In the lane the gate is an ``ICGx8DC`` beside the macro's clock pin, with no
-buffer between them, and it takes its clock four buffer levels above the
+buffer between them, and it takes its clock three buffer levels above the
 leaf that clocks the SRAM's ``write_enable`` register. An ``ICGx1`` there
 would drive the pin's 26 fF with about 150 ps of slew at FF and clock the
 macro after its pin registers. The macro sees its edge before its pin
@@ -758,3 +758,12 @@ Our own scripts cover what the sign-off command does not measure:
 - a scan shift simulation through every chain,
 - a four-state reset simulation in which no control output is unknown after
   reset.
+
+A timing view's arc may differ from flat timing of the routed design by
+5 ps plus 1% of the flat figure. The view holds each arc at a few slews and
+loads, and the timer interpolates between them. The SDC's 5 fF load lies
+between the table points at 2.88 and 11.52 fF, and on release 1.0's ECO'd
+top the ports whose paths stay in the top differed by at most 1.65 ps, so
+5 ps covers interpolation with room for the chip's own slews. A path that
+enters a lane is timed through the lane's own view, whose error grows with
+the path's delay (7.7 ps on 747 ps at SS), which the 1% covers (runs/views-01).

@@ -8,7 +8,6 @@ LANE_VIEWS := $(LANE_BUILD)/views
 # fewer: its lane overflowed by one track at the east SRAM column's pin edge
 # at 0.25, where release 1.0 had delay cells on every SRAM input.
 LANE_GLOBAL_ROUTE_ADJUSTMENT := $(if $(filter 1.1,$(RELEASE)),0.2,0.25)
-LANE_SECOND_HOLD_DELAY_CELLS := $(if $(filter 1.1,$(RELEASE)),yes,no)
 
 # LIBRARIES
 # Synthesis and placement use the LVT cells at SS alone.
@@ -32,14 +31,22 @@ LANE_CLOCK_GATE := ICGx1_ASAP7_75t_L
 # asynchronous flop.
 LANE_LAYOUT_DONT_USE := DFFHQ* DFFLQ* DFFASRHQNx1_* SDFL* DHL* DLL*
 
-# KIT UPDATE
+# RELEASE 1.1
 # Release 1.1 is built on the updated kit: the banned xp33 cells are never
-# used, and the flow estimates wires with the updated layer RC. Release 1.0
-# keeps the kit as it was and takes the update by ECO.
+# used, timing-driven placement keeps to the allowed cells as well, and the
+# flow estimates wires with the updated layer RC. Each SRAM clock gate
+# takes its clock three buffer levels above its pin registers' leaf. Setup
+# repair at the global route changes only the cells of failing paths, and
+# hold is repaired once, at the global route, where the wires are known:
+# repaired at placement too, a trial lane took 488 hold cells there and
+# 1,040 more at the global route, most for margin that the new wires took
+# away (runs/power-02).
+# Release 1.0 keeps the kit as it was and takes the update by ECO.
 ifeq ($(RELEASE),1.1)
 LANE_DONT_USE += *xp33_*
 LANE_LAYOUT_DONT_USE += *xp33_*
-RELEASE_LAYOUT_SETTINGS = LAYER_RC=$(KIT_BUILD)/layer_rc.tcl RAM_GATE_LEVELS=4 LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+RELEASE_LAYOUT_SETTINGS = LAYER_RC=$(KIT_BUILD)/layer_rc.tcl RAM_GATE_LEVELS=3 LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+  PLACEMENT_DONT_USE=1 PLACEMENT_HOLD_REPAIR=0 SRAM_HOLD_ROUND=0
 RELEASE_LAYOUT_INPUTS = $(KIT_SUMMARY)
 RELEASE_LAYOUT_FILES = $(KIT_BUILD)/layer_rc.tcl
 endif
@@ -100,8 +107,7 @@ LANE_PLACED := $(LANE_BUILD)/9_detail_place.odb
 
 # CLOCK TREE AND ROUTING
 # From the clock tree on, every stage times SS and FF together.
-LANE_ROUTE_SETTINGS = $(LANE_LAYOUT_SETTINGS) FAST_LIB_FILES='$(call lvt_libs,FF)' GLOBAL_ROUTE_ADJUSTMENT=$(LANE_GLOBAL_ROUTE_ADJUSTMENT) \
-  SECOND_HOLD_DELAY_CELLS=$(LANE_SECOND_HOLD_DELAY_CELLS)
+LANE_ROUTE_SETTINGS = $(LANE_LAYOUT_SETTINGS) FAST_LIB_FILES='$(call lvt_libs,FF)' GLOBAL_ROUTE_ADJUSTMENT=$(LANE_GLOBAL_ROUTE_ADJUSTMENT)
 
 # $(call lane_route_stage,STAGE,PREVIOUS_TARGET,MORE_INPUTS)
 define lane_route_stage

@@ -17,13 +17,16 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
 # REPAIR
 # Hold is repaired 10 ps past the SDC's 8 ps, because the lane loses 4 to
-# 6 ps of hold when the top is timed flat.
+# 6 ps of hold when the top is timed flat. With PLACEMENT_HOLD_REPAIR=0 it
+# is left to the global route.
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin 30
-repair_timing -hold -hold_margin 10
+if {![info exists ::env(PLACEMENT_HOLD_REPAIR)] || $::env(PLACEMENT_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin 10
+}
 
 # LEGALIZATION
 detailed_placement

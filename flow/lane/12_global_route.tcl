@@ -23,8 +23,7 @@ report_worst_slack -min
 # Wires from the global route move slack by a few ps. Repairs are routed
 # again incrementally, so the guides stay whole for the detailed route.
 # With the layout hooks, setup repair changes only the cells of paths
-# below its margin: sized up on paths that met, cells cost hold repair
-# hundreds of delay cells.
+# below its margin.
 global_route -start_incremental
 set setup_scope {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
@@ -38,9 +37,15 @@ repair_timing -hold -hold_margin 10
 # data of two SRAMs 43 um apart, so slew is repaired after them. That sizes
 # some of them up, and the SRAMs' 50 ps of hold then fails. The second hold
 # repair may not use the delay cells, or it breaks the slew limit again.
-repair_design -slew_margin 20
-set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 10
+# Where the SRAMs are clocked ahead of their pin registers, no hold cell
+# drives their write data, and the flow skips this second round
+# (SRAM_HOLD_ROUND=0): its slew repair sizes up cells on hundreds of paths
+# that met hold, and the second hold repair then pads each of them.
+if {![info exists ::env(SRAM_HOLD_ROUND)] || $::env(SRAM_HOLD_ROUND)} {
+  repair_design -slew_margin 20
+  set_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  repair_timing -hold -hold_margin 10
+}
 detailed_placement
 check_placement -verbose
 start_congestion_report $congestion

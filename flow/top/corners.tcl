@@ -36,6 +36,9 @@ proc read_tree_constraints {} {
     unset_case_analysis [get_ports $port]
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::env(LAYER_RC)]} {
+    source $::env(LAYER_RC)
+  }
 }
 
 # scan_en stays free, so that the shift paths into the scan inputs are
