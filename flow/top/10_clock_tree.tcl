@@ -93,6 +93,57 @@ dict for {group pair} $gates {
 }
 utl::info FLW 154 "$moved of [dict size $gates] output register gates moved onto their skid gate's leaf"
 
+# PORT SLICE GATES
+# The record and spectrum slices' registers are the port registers, whose
+# budgets count from their mean clock arrival, and sign-off holds each of
+# them within 5% of the period of it. With PORT_SLICE_SKEW_PS set, a slice
+# group whose registers stand later than that many ps after the mean on
+# the placement has its clock gates moved one buffer up the tree.
+if {[info exists ::env(PORT_SLICE_SKEW_PS)]} {
+  estimate_parasitics -placement
+  set port_pins {}
+  foreach pin [get_pins -quiet {gen_record*.u_pin_slice.*/CLK u_spec_slice.*/CLK}] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] is_sequential] && ![string match *u_cell [get_full_name $cell]]} {
+      lappend port_pins $pin
+    }
+  }
+  set total 0.0
+  foreach pin $port_pins {
+    set total [expr {$total + [get_property $pin arrival_max]}]
+  }
+  set mean [expr {$total / [llength $port_pins]}]
+  set late_groups {}
+  foreach pin $port_pins {
+    if {[get_property $pin arrival_max] > $mean + $::env(PORT_SLICE_SKEW_PS)} {
+      regsub {\.[^.]*$} [get_full_name [get_cells -of_objects $pin]] {} group
+      dict set late_groups $group 1
+    }
+  }
+  foreach group [dict keys $late_groups] {
+    foreach kind {out skid} {
+      set gate [$block findInst "$group.u_${kind}_gate.u_cell"]
+      if {$gate eq "NULL"} {
+        continue
+      }
+      set pin [$gate findITerm CLK]
+      set leaf [$pin getNet]
+      set driver ""
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+      }
+      $pin connect [[$driver findITerm A] getNet]
+      remove_unloaded_buffers $leaf
+      utl::info FLW 156 "[$gate getName] moved from [$leaf getName] one buffer up the tree"
+    }
+  }
+}
+
 # SCAN CHAINS BY LEAF
 # The chains of stage 7 follow the placement. Threaded again now, each
 # chain takes the flops of one leaf of the tree in a row, because a hop

@@ -10,6 +10,7 @@ check_constraints
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+restore_port_buffers
 repair_timing -hold -hold_margin $hold_margin
 
 # Hold buffers on the scan inputs of the lanes can leave their long wires

@@ -10,9 +10,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # abstract blocks M2 to M6. Over the lane the global route may still drop a
 # bus from M7 onto a pin a gcell inside the edge, over an M4 edge of no
 # capacity. M7 is closed to the global route for the last 1.5 um inside
-# each lane's east edge along its record pins, so that the buses come down
-# outside the lane.
+# each lane's east edge along its record pins (RECORD_PIN_STRIP_UM), so
+# that the buses come down outside the lane.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set record_pin_strip [expr {[info exists ::env(RECORD_PIN_STRIP_UM)] ? $::env(RECORD_PIN_STRIP_UM) : 1.5}]
 dict for {index lane} [lane_instances] {
   set pins [lmap iterm [$lane getITerms] {
     expr {[string match rec_* [[$iterm getMTerm] getName]] ? $iterm : [continue]}
@@ -25,7 +26,7 @@ dict for {index lane} [lane_instances] {
     set high [expr {max($high, [$box yMax])}]
   }
   set east [[$lane getBBox] xMax]
-  set_global_routing_region_adjustment [list [expr {($east - 1.5 * $dbu) / $dbu}] [expr {$low / $dbu - 0.5}] \
+  set_global_routing_region_adjustment [list [expr {($east - $record_pin_strip * $dbu) / $dbu}] [expr {$low / $dbu - 0.5}] \
     [expr {$east / double($dbu)}] [expr {$high / $dbu + 0.5}]] -layer M7 -adjustment 1.0
 }
 

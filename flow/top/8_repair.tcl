@@ -15,6 +15,7 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+restore_port_buffers
 
 report_worst_slack -max
 report_tns

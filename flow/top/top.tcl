@@ -62,3 +62,29 @@ proc load_geometry {} {
     source [file join $::top_flow_dir geometry.tcl]
   }
 }
+
+# Timing repair takes out buffers that cost it time, port buffers too, and
+# sign-off wants one between every input port and the logic behind it. With
+# KEEP_PORT_BUFFERS set, an input whose net reaches anything but a single
+# buffer gets a new one.
+proc restore_port_buffers {} {
+  if {![info exists ::env(KEEP_PORT_BUFFERS)]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set restored 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk ring_clk}} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell HB1xp67_ASAP7_75t_SL -buffer_name input_kept
+    incr restored
+  }
+  utl::info FLW 157 "$restored input ports given their buffer again"
+}
+
