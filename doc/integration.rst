@@ -207,6 +207,11 @@ has 16 chains. Chains 0 to 13 are on ``clk`` and chains 14 and 15 on
 ASAP7's scan flop has only an inverted output. The chain lengths come with
 the netlist.
 
+Every shift edge also clocks the 32 SRAMs with shifting address, data and
+enables, so the spectra and the coefficients are lost in scan. Before
+functional use after scan, assert both resets for the minimum length and
+load both matrices of every lane again, as at power-up.
+
 Power
 -----
 

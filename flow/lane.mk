@@ -40,7 +40,10 @@ LANE_LAYOUT_DONT_USE := DFFHQ* DFFLQ* DFFASRHQNx1_* SDFL* DHL* DLL*
 # hold is repaired once, at the global route, where the wires are known:
 # repaired at placement too, a trial lane took 488 hold cells there and
 # 1,040 more at the global route, most for margin that the new wires took
-# away (runs/power-02).
+# away (runs/power-02). At the top, input ports get back the buffers that
+# timing repair took out, a port slice group later than 20 ps after the
+# port registers' mean clock has its gates moved up the tree, and M7 is
+# closed 3 um inside each lane's east edge along its record pins.
 # Release 1.0 keeps the kit as it was and takes the update by ECO.
 ifeq ($(RELEASE),1.1)
 LANE_DONT_USE += *xp33_*
