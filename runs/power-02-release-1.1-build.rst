@@ -104,10 +104,12 @@ Setup at the lane
 
 The lane's worst setup path at SS is in the multiplier array
 (``u_coef.operand[263]`` to ``u_array.partial_low[26][16]``), +43.6 ps
-against the +45.4 ps of release 1.0's ECO'd lane. Setup repair at the global
-route on all paths instead of the failing ones, and with a 45 ps margin in
-place of 25, gave databases identical to the byte: the repair found nothing
-to change. No other attempt was made.
+against the +45.4 ps of release 1.0's ECO'd lane. Three attempts gave
+databases identical to the byte: setup repair at the global route on all
+paths instead of the failing ones, a 45 ps margin there in place of 25,
+and a 45 ps margin in the placement's repair in place of 30. The
+placement's repair ends at +40.8 ps whatever its margin, and the global
+route's finds nothing to change.
 
 Results
 -------
