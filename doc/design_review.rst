@@ -191,10 +191,12 @@ Figures for the SRAM pins rest on the macro's typical-only view.
      - The lane's flow turns each SRAM gate into an ``ICGx8DC`` beside the
        clock pin, with no buffer between them, and taps its clock three
        buffer levels above the pin registers' leaf.
-     - ``make lane-hold-split`` on the tree stage: no SRAM input below the
-       10 ps target (296 with the gate on the leaf, 64 below zero one level
-       lower); ``spb_lane_1_1`` slack, electrical and clocks checks at FF
-       and SS (runs/power-02)
+     - ``make lane-hold-split`` on the tree stage: 143 SRAM inputs below
+       the 10 ps target (296 with the gate where the placer put it, none
+       four levels up, which the top's tree could not take); 192 hold
+       cells on SRAM inputs in the routed lane against 808 in release
+       1.0; ``spb_lane_1_1`` slack, electrical and clocks checks at FF and
+       SS (runs/power-02)
    * - 15
      - The plan defined the macro's lead by tree levels, twice and
        differently, with no figure and no bound. One level of lead leaves

@@ -426,6 +426,29 @@ Scan shift clocks every SRAM with shifting values on its pins, so the
 spectra, and the coefficient rows that have no reset, are lost. After scan,
 both resets and a coefficient load must precede functional use.
 
+The lane is built first and its views are written one corner a session.
+The top's tree is then balanced against those views, so every change of
+the lane's tree is followed by the top's. The views' clock tree paths count
+the SRAM clock pins too: with the SRAM gates four levels above the leaf the
+lane's view reported a minimum of 100.8 ps at SS, and the top's tree,
+balanced against it, ran 284 ps of skew. Release 1.1 reaches these mean
+clock arrivals (runs/power-02, ``make measure-insertion``):
+
+=============================== =========== =========== ============
+sinks                           SS (ps)     FF (ps)     1.0 SS (ps)
+=============================== =========== =========== ============
+lane registers                  185.7       110.3       193.4
+lane SRAM clock pins            163.0       98.4        258.2
+top registers                   463.4       295.7       521.0
+lanes' clock pins at the top    279.1       189.4       297.8
+=============================== =========== =========== ============
+
+The port registers at the top must stand within 35.7 ps (5% of the
+period) of their mean arrival, which sign-off checks at each corner. The
+top's flow moves the clock gates of a record or spectrum slice group that
+stands more than 20 ps after the mean on the placement one buffer up the
+tree.
+
 The only crossings are the bridges' request and acknowledge and the reset
 pins. Each passes a ``sync_cell`` chain and is bounded by
 ``set_max_delay -ignore_clock_latency`` of at most 1 ns with hold cut, and the

@@ -39,6 +39,10 @@ release-1.0 lane (PASS)         routed, GDS   +46.4    0        +7.5      0     
 release-1.0 top (PASS)          routed, GDS   +16.8    0        +8.1      0            0     as top-08
 release-1.0 lane ECO (PASS)     routed, GDS   +45.4    0        +8.0      0            0     as eco-01
 release-1.0 top ECO (PASS)      routed, GDS   +20.3    0        +8.5      0            0     as eco-01
+power-02 lane 1.1 (goal FAIL)   routed, GDS   +43.6    0        +8.0      0            0     139.536 x 86.4 um
+power-02 top, gates 4 up        global route  -72.5    -503.8   +5.5      0            n/a   as top-08
+power-02 top 1.1 at f2c53fc     routed, GDS   +42.0    0        +1.5      0            0     as top-08
+power-02 top 1.1 at e52a302     routed, GDS   +46.4    0        +3.4      0            0     as top-08
 =============================== ============= ======== ======== ========= ============ ===== ===========================
 
 DRC is the router's count of violations after detailed routing, and hold is
@@ -49,4 +53,6 @@ rows time the frozen layouts with the updated capacitance, extracted as
 sign-off extracts. Hold-01 and verification-02 have no row, since their
 layouts are those of lane-03 and top-08. The release-1.0 rows are the
 sign-off command's runs under its release bars on a build from a clean
-clone, whose layouts are those of lane-03, top-08 and eco-01.
+clone, whose layouts are those of lane-03, top-08 and eco-01. The power-02 rows
+are release 1.1, built on the updated kit: the sign-off command's timing
+for the lane and both top builds, the flow's own for the trial.

@@ -114,8 +114,9 @@ route's finds nothing to change.
 Results
 -------
 
-Sign-off runs at commit ``f2c53fc`` (``spb_lane_1_1`` with ``--record``,
-``spb_top_1_1`` with ``--record``):
+Sign-off runs with ``--record``: ``spb_lane_1_1`` at ``f2c53fc`` (the
+lane is the same to the byte at ``e52a302``) and ``spb_top_1_1`` at
+``e52a302``, after the fixes below:
 
 =============================== ================= =================
 figure                          release 1.0 ECO'd release 1.1
@@ -129,15 +130,18 @@ lane flops                      4.39 mW           4.31 mW
 lane leakage                    0.557 mW          0.557 mW
 lane setup at SS (func)         +45.4 ps          +43.6 ps
 lane hold at FF                 +8.0 ps           +8.0 ps
-top setup at SS (func)          +20.3 ps          +42.0 ps
-top hold at FF                  +8.5 ps           +1.5 ps
+top setup at SS (func)          +20.3 ps          +46.4 ps
+top hold at FF                  +8.5 ps           +3.4 ps
 lane placed cells               34,296            33,817
+top placed cells                28,318            27,086
+block placed cells              302,686           297,622
 lane IR drop                    0.42%             0.27%
+top IR drop                     1.81%             1.16%
 hold cells, lane                1,434             1,341
-hold cells, top                 6,275             5,597
-hold cells, block               17,747            16,325
+hold cells, top                 6,275             5,885
+hold cells, block               17,747            16,613
 banned instances                0 and 0           0 and 0
-SLVT share, top                 4.45%             6.70%
+SLVT share, top                 4.45%             6.43%
 =============================== ================= =================
 
 Clock insertion by ``make measure-insertion`` (mean of the early and late
@@ -148,32 +152,51 @@ sinks                         1.0 SS       1.1 SS       1.0 FF       1.1 FF
 ============================= ============ ============ ============ ============
 lane registers (mean)         193.4        185.7        111.0        110.3
 lane SRAM clock pins (mean)   258.2        163.0        148.3        98.4
-top registers (mean)          521.0        467.2        321.4        298.5
-top registers (max)           538.5        506.8        333.4        327.9
-lanes' clock pins (mean)      297.8        280.3        193.3        190.5
+top registers (mean)          521.0        463.4        321.4        295.7
+top registers (max)           538.5        485.0        333.4        314.4
+lanes' clock pins (mean)      297.8        279.1        193.3        189.4
 ============================= ============ ============ ============ ============
 
-The top's registers are reached 54 ps sooner at SS. The trunk and the
+The top's registers are reached 58 ps sooner at SS. The trunk and the
 lanes' trees were not rebuilt for insertion; the change follows from the
-updated kit's cells and the SRAMs leaving the lane's late end.
+updated kit's cells, the SRAMs leaving the lane's late end and the tree
+that the top's flow builds against the new views.
 
 Sign-off status
 ---------------
 
 - ``spb_lane_1_1``: SIGNOFF FAIL on goals alone (setup at SS +43.6 ps
-  against +45.4 ps). Every other check passed, mutants at 96.7% with
-  survivor 15, coverage 100% of lines and 99.2% of branches.
-- ``spb_top_1_1``: electrical failed on five ``ring_in`` ports that reach
-  logic without a buffer (timing repair on the placement took their input
-  buffers out), and clocks failed on port skew at SS (43.2 ps against
-  35.7 ps, 128 of 2,249 port registers, the latest in lane 7's pin slice)
-  and at TT (35.8 ps). The rest of the run is in its report.
-- Own checks on the 1.1 build passed: routed checks of both levels (lane
-  +40.2/+9.2 ps, top +45.5/+4.0 ps at SS setup and FF hold, no router
-  marker), floorplan and scan targets, scan shift through all 24 chains,
-  the four-state reset and the Vt and banned count.
-- Release 1.0 rebuilt at this commit equals its release build byte for
+  against +45.4 ps, now listed in ``signoff/pending``). Every other check
+  passed, mutants at 96.7% with survivor 15, coverage 100% of lines and
+  99.2% of branches.
+- ``spb_top_1_1`` at ``f2c53fc``: electrical failed on five ``ring_in``
+  ports that reached logic without a buffer, and clocks on port skew at SS
+  (43.2 ps against 35.7 ps, 128 of 2,249 port registers, all in lane 7's
+  pin slice) and TT (35.8 ps). The fixes below followed.
+- ``spb_top_1_1`` at ``e52a302``: 30 checks passed, DRC on 366 windows and
+  LVS among them, mutants at 100% with survivor 97, coverage 100% of lines
+  and 99.3% of branches; ``levels`` failed because the lane's report said
+  FAIL. With the lane's goal listed in ``signoff/pending``, the lane's
+  run again gave SIGNOFF OPEN (its figures within the record), and
+  ``levels`` alone on the top then gave OPEN.
+- Own checks on the 1.1 build at ``e52a302`` passed: routed checks of both
+  levels (lane +40.2/+9.2 ps, top +47.5/+7.4 ps at SS setup and FF hold,
+  no router marker), floorplan and scan targets, scan shift through all 24
+  chains, the four-state reset, the Vt and banned count, the top's views
+  against flat timing at SS, TT and FF (worst 6.56 ps at SS, on
+  ``scan_out[10]``, within its 12.01 ps) with both faulty views failing,
+  flat timing across the levels in both modes at SS and FF (func: +40.7 ps
+  setup at SS, +8.6 ps hold at FF; shift: +868.5 ps and +9.1 ps), the
+  equivalence proofs of both routed netlists (EQUIVALENT), and ``make
+  measure measure-bad`` (the figures above, and each measurement failing
+  on its bad input).
+- Release 1.0 rebuilt at ``e52a302`` equals its release build byte for
   byte (``make release-1.0-rebuild-check``, 12 files).
+- CI on a clean clone of ``43dda9a`` with an empty HOME: 30 passed, 0
+  failed.
+
+Not run: ``make signoff`` or ``make release`` as one command on 1.1, and a
+build of 1.1 from a clean clone beyond CI's flows.
 
 Top fixes after the first sign-off run
 --------------------------------------
