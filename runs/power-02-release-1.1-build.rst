@@ -220,3 +220,10 @@ Top fixes after the first sign-off run
 
 The rebuilt top (commit ``e52a302``) routed with +47.5 ps of setup at SS
 and +7.4 ps of hold at FF by the flow's own timing, and 5,885 hold cells.
+
+Pictures
+--------
+
+``doc/images/spb_lane_1_1_routed.png`` and ``spb_top_1_1_routed.png`` were
+scaled down from ``make lane-routed-picture top-routed-picture`` on the
+build at ``e52a302`` (``convert -resize 600x`` and ``400x`` to 256 colors).
