@@ -195,6 +195,11 @@ Sign-off status
 - CI on a clean clone of ``43dda9a`` with an empty HOME: 30 passed, 0
   failed.
 
+The 17 own steps that ``make signoff`` runs after the sign-off command
+then ran in one loop on the build at ``e52a302`` (19:00 to 19:37 UTC) and
+all passed; the lane's routed check, whose log could not be written in
+the loop, was run again alone and passed.
+
 Not run: ``make signoff`` or ``make release`` as one command on 1.1, and a
 build of 1.1 from a clean clone beyond CI's flows.
 
