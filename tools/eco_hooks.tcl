@@ -25,3 +25,11 @@ proc mend_route_markers {} {
 proc report_route_markers {file} {
   detailed_route -check_only -output_drc $file
 }
+
+# Setup and hold repaired on the routed design: extraction by the given
+# rules, repair, routing of what changed, extraction again; a round that
+# makes timing worse is taken back.
+proc repair_on_routed_wires {setup_margin hold_margin rules} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+}
