@@ -43,16 +43,20 @@ LANE_LAYOUT_DONT_USE := DFFHQ* DFFLQ* DFFASRHQNx1_* SDFL* DHL* DLL*
 # away (runs/power-02). At the top, input ports get back the buffers that
 # timing repair took out, a port slice group later than 20 ps after the
 # port registers' mean clock has its gates moved up the tree, and M7 is
-# closed 3 um inside each lane's east edge along its record pins.
+# closed 3 um inside each lane's east edge along its record pins. The
+# routed lane's setup and hold are repaired once more on wires extracted
+# with the updated rules, aiming at 55 ps of setup: the repairs before the
+# route left the multiplier array at +43.6 ps at sign-off (runs/power-02).
 # Release 1.0 keeps the kit as it was and takes the update by ECO.
 ifeq ($(RELEASE),1.1)
 LANE_DONT_USE += *xp33_*
 LANE_LAYOUT_DONT_USE += *xp33_*
 RELEASE_LAYOUT_SETTINGS = LAYER_RC=$(KIT_BUILD)/layer_rc.tcl RAM_GATE_LEVELS=3 LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
   PLACEMENT_DONT_USE=1 PLACEMENT_HOLD_REPAIR=0 SRAM_HOLD_ROUND=0 KEEP_PORT_BUFFERS=1 \
-  PORT_SLICE_SKEW_PS=20 RECORD_PIN_STRIP_UM=3.0
+  PORT_SLICE_SKEW_PS=20 RECORD_PIN_STRIP_UM=3.0 \
+  ROUTED_SETUP_MARGIN_PS=55 ROUTED_HOLD_MARGIN_PS=10 ROUTED_EXTRACTION_RULES=$(KIT_BUILD)/rcx_patterns.rules
 RELEASE_LAYOUT_INPUTS = $(KIT_SUMMARY)
-RELEASE_LAYOUT_FILES = $(KIT_BUILD)/layer_rc.tcl
+RELEASE_LAYOUT_FILES = $(KIT_BUILD)/layer_rc.tcl $(KIT_BUILD)/rcx_patterns.rules $(LAYOUT_HOOKS)
 endif
 
 # SOURCES

@@ -13,6 +13,18 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
   -droute_end_iter 64 \
   -verbose 1
 
+# SETUP ON ROUTED WIRES
+# With ROUTED_SETUP_MARGIN_PS set, setup and hold are repaired once more
+# on the routed lane, extracted with the rules that sign-off uses, and the
+# changed nets are routed again. The repairs before the route aim at 25 ps
+# of setup on estimated wires, which left the multiplier array at about
+# +43 ps at sign-off (runs/power-02).
+if {[info exists ::env(ROUTED_SETUP_MARGIN_PS)] && $::env(ROUTED_SETUP_MARGIN_PS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+  repair_on_routed_wires $::env(ROUTED_SETUP_MARGIN_PS) $::env(ROUTED_HOLD_MARGIN_PS) $::env(ROUTED_EXTRACTION_RULES)
+  report_route_markers [report_file 13_detail_route_drc.rpt]
+}
+
 set antennas [check_antennas -report_file [report_file 13_detail_route_antennas.rpt]]
 utl::info FLW 43 "antenna violations after the detailed route: $antennas"
 
