@@ -47,6 +47,10 @@ LANE_LAYOUT_DONT_USE := DFFHQ* DFFLQ* DFFASRHQNx1_* SDFL* DHL* DLL*
 # routed lane's setup and hold are repaired once more on wires extracted
 # with the updated rules, aiming at 55 ps of setup: the repairs before the
 # route left the multiplier array at +43.6 ps at sign-off (runs/power-02).
+# Hold is mended there only where it misses (a margin of -1 ps): with 10 ps
+# the repair added 623 hold cells, many on port paths, whose setup arcs in
+# the lane's views grew by up to 80 ps, and the top then missed setup and
+# hold at SS (runs/power-03).
 # Release 1.0 keeps the kit as it was and takes the update by ECO.
 ifeq ($(RELEASE),1.1)
 LANE_DONT_USE += *xp33_*
@@ -54,7 +58,8 @@ LANE_LAYOUT_DONT_USE += *xp33_*
 RELEASE_LAYOUT_SETTINGS = LAYER_RC=$(KIT_BUILD)/layer_rc.tcl RAM_GATE_LEVELS=3 LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
   PLACEMENT_DONT_USE=1 PLACEMENT_HOLD_REPAIR=0 SRAM_HOLD_ROUND=0 KEEP_PORT_BUFFERS=1 \
   PORT_SLICE_SKEW_PS=20 RECORD_PIN_STRIP_UM=3.0 \
-  ROUTED_SETUP_MARGIN_PS=55 ROUTED_HOLD_MARGIN_PS=10 ROUTED_EXTRACTION_RULES=$(KIT_BUILD)/rcx_patterns.rules
+  ROUTED_SETUP_MARGIN_PS=55 ROUTED_HOLD_MARGIN_PS=$(ROUTED_HOLD_MARGIN_PS) ROUTED_EXTRACTION_RULES=$(KIT_BUILD)/rcx_patterns.rules
+ROUTED_HOLD_MARGIN_PS ?= -1
 RELEASE_LAYOUT_INPUTS = $(KIT_SUMMARY)
 RELEASE_LAYOUT_FILES = $(KIT_BUILD)/layer_rc.tcl $(KIT_BUILD)/rcx_patterns.rules $(LAYOUT_HOOKS)
 endif

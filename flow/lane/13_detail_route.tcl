@@ -18,7 +18,8 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
 # on the routed lane, extracted with the rules that sign-off uses, and the
 # changed nets are routed again. The repairs before the route aim at 25 ps
 # of setup on estimated wires, which left the multiplier array at about
-# +43 ps at sign-off (runs/power-02).
+# +43 ps at sign-off (runs/power-02). Hold there takes the margin that
+# ROUTED_HOLD_MARGIN_PS gives.
 if {[info exists ::env(ROUTED_SETUP_MARGIN_PS)] && $::env(ROUTED_SETUP_MARGIN_PS) ne ""} {
   source $::env(LAYOUT_HOOKS)
   repair_on_routed_wires $::env(ROUTED_SETUP_MARGIN_PS) $::env(ROUTED_HOLD_MARGIN_PS) $::env(ROUTED_EXTRACTION_RULES)
