@@ -29,7 +29,8 @@ proc report_route_markers {file} {
 # Setup and hold repaired on the routed design: extraction by the given
 # rules, repair, routing of what changed, extraction again; a round that
 # makes timing worse is taken back.
-proc repair_on_routed_wires {setup_margin hold_margin rules} {
+# With limits 0, slew and load limits are left to the repairs before.
+proc repair_on_routed_wires {setup_margin hold_margin rules {limits 1}} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] {*}[expr {$limits ? "" : "-skip_design"}]
 }
