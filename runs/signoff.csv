@@ -14,19 +14,19 @@ spb_lane,synth_cells,29420
 spb_lane,timed_endpoints,26792
 spb_lane,wire_length_um,166310
 spb_lane_1_1,bench_records_per_kcycle,500
-spb_lane_1_1,cell_area_um2,4879.53
+spb_lane_1_1,cell_area_um2,4881.75
 spb_lane_1_1,core_area_um2,10075.9
 spb_lane_1_1,die_area_um2,12055.9
 spb_lane_1_1,excepted_endpoints,5324
 spb_lane_1_1,exceptions,10
-spb_lane_1_1,hold_slack_ns,0.007943
+spb_lane_1_1,hold_slack_ns,0.007835
 spb_lane_1_1,max_delays_ns,1
 spb_lane_1_1,period_ns,0.714
-spb_lane_1_1,power_mw,22.6117
-spb_lane_1_1,setup_slack_ns,0.056852
+spb_lane_1_1,power_mw,22.6254
+spb_lane_1_1,setup_slack_ns,0.057233
 spb_lane_1_1,synth_cells,27965
 spb_lane_1_1,timed_endpoints,26800
-spb_lane_1_1,wire_length_um,166783
+spb_lane_1_1,wire_length_um,166795
 spb_lane_eco,bench_records_per_kcycle,500
 spb_lane_eco,cell_area_um2,5083.64
 spb_lane_eco,core_area_um2,10075.9

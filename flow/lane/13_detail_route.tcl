@@ -19,9 +19,11 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
 # changed nets are routed again. The repairs before the route aim at 25 ps
 # of setup on estimated wires, which left the multiplier array at about
 # +43 ps at sign-off (runs/power-02). Hold there takes the margin that
-# ROUTED_HOLD_MARGIN_PS gives.
+# ROUTED_HOLD_MARGIN_PS gives. The repair keeps to the allowed cells: without
+# the list it put 147 banned xp33 cells into the lane.
 if {[info exists ::env(ROUTED_SETUP_MARGIN_PS)] && $::env(ROUTED_SETUP_MARGIN_PS) ne ""} {
   source $::env(LAYOUT_HOOKS)
+  set_dont_use $::env(DONT_USE_CELLS)
   repair_on_routed_wires $::env(ROUTED_SETUP_MARGIN_PS) $::env(ROUTED_HOLD_MARGIN_PS) $::env(ROUTED_EXTRACTION_RULES)
   report_route_markers [report_file 13_detail_route_drc.rpt]
 }
