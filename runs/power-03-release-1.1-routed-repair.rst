@@ -114,3 +114,79 @@ them was not built.
 The top's hold cells rose from 5,885 (``e52a302``) to 8,541 with no change
 of the top's own flow: the block has 19,269 (8 x 1,341 + 8,541) against
 release 1.0's 17,747 and the 8,870 target.
+
+A clean clone
+-------------
+
+A clean clone of ``1890761`` (empty build folder, empty HOME) ran ``make
+signoff SIGNOFF_FLAGS="--release --record"`` from 22:02 UTC, meant as the
+release and its record in one run. The sign-off command refused both
+configurations at once ("CI and releases compare figures with the record;
+write it in a run of your own"), and the make went on with its builds and
+own steps. Its lane and top DEFs were equal to the byte to those of the
+checkout's build of the same commit, the routed checks, flat timing (four
+runs), scan shift, reset and both equivalence proofs passed, and the Vt
+check failed on 147 banned instances in the lane, which led to the fix
+above. The clone's run was stopped after that.
+
+Sign-off runs
+-------------
+
+Full runs with ``--record`` on the build of ``30c2062``:
+
+- ``spb_lane_1_1``: SIGNOFF PASS, 29 checks, setup +57.2 ps at SS (goal
+  +45.4 ps), hold +7.8 ps at FF, 22.63 mW, 33,817 placed cells, IR 0.27%,
+  mutants 96.7% with survivor 15, coverage 100% of lines and 99.2% of
+  branches.
+- ``spb_top_1_1``: SIGNOFF OPEN, 30 checks passed, goals open on setup at
+  SS (+14.2 ps against +20.3 ps, listed); block power 191.87 mW, hold
+  +5.5 ps at FF, 29,794 placed cells (block 300,330), IR 1.17%, DRC on its
+  drawn windows and LVS passed, levels passed on the lane's PASS.
+
+Own steps of ``make signoff`` on the same build, run one after the other
+(23:27 to about 00:45 UTC) beside the top's sign-off run, not as one make:
+
+- routed checks: lane +55.7 ps setup SS, +8.5 ps hold FF (flow timing),
+  top +26.1 ps and +5.8 ps, no router marker, no unrouted net;
+- flat timing between registers: func SS +49.5 ps setup, +25.0 ps hold;
+  func FF +5.8 ps hold; shift SS +868.5 ps, FF +7.1 ps hold;
+- clock report, floorplan and scan checks, scan shift through all 24
+  chains, four-state reset, Vt and banned count (lane 0 SLVT, top 10.29%,
+  no banned instance), release 1.0's frozen netlists failing the banned
+  count as they must;
+- equivalence of both routed netlists: EQUIVALENT;
+- release 1.0 rebuilt byte for byte (``make release-1.0-rebuild-check``);
+- ``make measure``: the figures below, each equal to the sign-off report's
+  sum where both give it; ``make measure-bad`` failed each measurement on
+  its bad input as it must.
+
+Measurements (``make measure``):
+
+=================================== ============ ===============
+figure                              1.0 ECO'd    1.1 (this build)
+=================================== ============ ===============
+lane power                          35.08 mW     22.63 mW
+lane SRAM instances                 15.64 mW     3.41 mW
+lane clock tree and gates           1.65 mW      1.62 mW
+lane flops                          4.39 mW      4.35 mW
+top's own cells                     9.98 mW      10.87 mW
+top clock tree and gates                         1.95 mW
+hold cells, lane (each)             1,434        1,341
+hold cells, top                     6,275        8,541
+hold cells, block                   17,747       19,269
+lane registers' insertion, SS mean  193.4 ps     185.7 ps
+lane SRAM clock pins, SS mean       258.2 ps     163.3 ps
+top registers' insertion, SS mean   521.0 ps     592.0 ps
+top registers' insertion, FF mean   321.4 ps     351.3 ps
+=================================== ============ ===============
+
+Open
+----
+
+- The top's setup goal: the budget reference that the flow reads differs
+  from sign-off's; a flow reading of the budgets as sign-off reads them,
+  then the hold padding of the record inputs again, is the next step.
+- The top's tree: mean insertion at SS 592.0 ps against 463.4 ps on the
+  top of ``e52a302``, with the same flow; not traced.
+- The block's hold cells, 19,269 against the 8,870 target.
+- No ``make release`` of 1.1.
