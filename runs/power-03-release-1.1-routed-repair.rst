@@ -144,7 +144,8 @@ Full runs with ``--record`` on the build of ``30c2062``:
   drawn windows and LVS passed, levels passed on the lane's PASS.
 
 Own steps of ``make signoff`` on the same build, run one after the other
-(23:27 to about 00:45 UTC) beside the top's sign-off run, not as one make:
+(23:27 to 00:29 UTC, ``make measure`` and ``measure-bad`` at 00:19) beside
+the top's sign-off run, not as one make; all passed:
 
 - routed checks: lane +55.7 ps setup SS, +8.5 ps hold FF (flow timing),
   top +26.1 ps and +5.8 ps, no router marker, no unrouted net;
@@ -156,6 +157,9 @@ Own steps of ``make signoff`` on the same build, run one after the other
   count as they must;
 - equivalence of both routed netlists: EQUIVALENT;
 - release 1.0 rebuilt byte for byte (``make release-1.0-rebuild-check``);
+- the top's views against flat timing at SS, TT and FF: 0 faults in 5,128
+  arcs and 1,399 ports at each, and both faulty views failing (2 and 4
+  faults);
 - ``make measure``: the figures below, each equal to the sign-off report's
   sum where both give it; ``make measure-bad`` failed each measurement on
   its bad input as it must.
