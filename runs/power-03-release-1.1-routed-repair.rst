@@ -191,6 +191,12 @@ Open
   from sign-off's; a flow reading of the budgets as sign-off reads them,
   then the hold padding of the record inputs again, is the next step.
 - The top's tree: mean insertion at SS 592.0 ps against 463.4 ps on the
-  top of ``e52a302``, with the same flow; not traced.
+  top of ``e52a302``, with the same flow. The top of ``a66f1dc`` rebuilt
+  under ``build/exp-e52`` came out as before (5,885 hold cells, +47.5 ps
+  by the flow) with a tree of depth 6 to 13 and 302.8 to 517.9 ps of
+  latency at the tree stage; the kept top's tree has depth 8 to 15 and
+  436.0 to 661.0 ps. The lane's LEF is the same to the byte and its clock
+  pin capacitance differs by 0.003 fF, so the tree follows from the
+  placement, which is timing driven on the lane's arcs. Not traced further.
 - The block's hold cells, 19,269 against the 8,870 target.
 - No ``make release`` of 1.1.
