@@ -200,3 +200,10 @@ Open
   placement, which is timing driven on the lane's arcs. Not traced further.
 - The block's hold cells, 19,269 against the 8,870 target.
 - No ``make release`` of 1.1.
+
+CI
+--
+
+A clean clone of ``1372cab`` (code as at ``30c2062``) ran ``.ci/run`` with
+an empty HOME from 00:19 to 00:39 UTC: 30 passed, 0 failed, 19 min 42 s,
+beside the views check and a rebuild of the top of ``a66f1dc``.
