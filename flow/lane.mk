@@ -50,7 +50,11 @@ LANE_LAYOUT_DONT_USE := DFFHQ* DFFLQ* DFFASRHQNx1_* SDFL* DHL* DLL*
 # Hold is mended there only where it misses (a margin of -1 ps): with 10 ps
 # the repair added 623 hold cells, many on port paths, whose setup arcs in
 # the lane's views grew by up to 80 ps, and the top then missed setup and
-# hold at SS (runs/power-03).
+# hold at SS (runs/power-03). At the top, the SDC's budget reference (the
+# register nearest the mean clock arrival) is chosen on estimated wires
+# rather than on none, as sign-off chooses it on extracted ones, and the
+# routed top is repaired to 50 ps of setup and 5 ps of hold on the
+# updated rules (runs/power-04).
 # Release 1.0 keeps the kit as it was and takes the update by ECO.
 ifeq ($(RELEASE),1.1)
 LANE_DONT_USE += *xp33_*
@@ -59,8 +63,10 @@ RELEASE_LAYOUT_SETTINGS = LAYER_RC=$(KIT_BUILD)/layer_rc.tcl RAM_GATE_LEVELS=3 L
   PLACEMENT_DONT_USE=1 PLACEMENT_HOLD_REPAIR=0 SRAM_HOLD_ROUND=0 KEEP_PORT_BUFFERS=1 \
   PORT_SLICE_SKEW_PS=20 RECORD_PIN_STRIP_UM=3.0 \
   ROUTED_SETUP_MARGIN_PS=55 ROUTED_HOLD_MARGIN_PS=$(ROUTED_HOLD_MARGIN_PS) ROUTED_EXTRACTION_RULES=$(KIT_BUILD)/rcx_patterns.rules \
-  $(if $(TOP_ROUTED_SETUP_MARGIN_PS),TOP_ROUTED_SETUP_MARGIN_PS=$(TOP_ROUTED_SETUP_MARGIN_PS))
-TOP_ROUTED_SETUP_MARGIN_PS ?= 35
+  $(if $(TOP_ROUTED_SETUP_MARGIN_PS),TOP_ROUTED_SETUP_MARGIN_PS=$(TOP_ROUTED_SETUP_MARGIN_PS) TOP_ROUTED_HOLD_MARGIN_PS=$(TOP_ROUTED_HOLD_MARGIN_PS)) \
+  TOP_BUDGETS_ON_WIRES=1 SCAN_ENDS_AT_PINS=1
+TOP_ROUTED_SETUP_MARGIN_PS ?= 50
+TOP_ROUTED_HOLD_MARGIN_PS ?= 5
 ROUTED_HOLD_MARGIN_PS ?= -1
 RELEASE_LAYOUT_INPUTS = $(KIT_SUMMARY)
 RELEASE_LAYOUT_FILES = $(KIT_BUILD)/layer_rc.tcl $(KIT_BUILD)/rcx_patterns.rules $(LAYOUT_HOOKS)

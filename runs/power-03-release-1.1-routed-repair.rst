@@ -111,6 +111,15 @@ because by the flow's reading every such path already had 60 ps of setup;
 it was taken out of the flow. A reading of the budgets as sign-off reads
 them was not built.
 
+Correction (runs/power-04): the +85.1 ps session and the 47 ps between the
+two references were read without wires. Its extraction does not reach
+timing unless it is asked for (``extract_parasitics ... -for_timing``), and
+that session did not ask; the 47 ps compare a wireless clock with
+sign-off's. Read again on the kept build with its extracted wires, the
+flow's reference register gives ``rec4_data[66]`` +31.5 ps at SS, a
+reference chosen on estimated wires +21.0 ps, and sign-off +14.2 ps; the
+record input's FF hold reads +52.6 ps there.
+
 The top's hold cells rose from 5,885 (``e52a302``) to 8,541 with no change
 of the top's own flow: the block has 19,269 (8 x 1,341 + 8,541) against
 release 1.0's 17,747 and the 8,870 target.

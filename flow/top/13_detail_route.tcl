@@ -12,7 +12,8 @@ detailed_route -output_drc [report_file route_drc.rpt] \
 # SETUP ON ROUTED WIRES
 # With TOP_ROUTED_SETUP_MARGIN_PS set, setup is repaired once more on the
 # routed top, extracted with the rules that sign-off uses, and the changed
-# nets are routed again; hold is mended only where it misses. The flow's
+# nets are routed again; hold is repaired to TOP_ROUTED_HOLD_MARGIN_PS
+# where set (the lane's margin else). The flow's
 # estimates read the top's record inputs 7.6 ps better than sign-off did
 # (runs/power-03). Slew and load limits are left as the repairs before
 # left them: the repair's own reading put 965 pins at or over a limit,
@@ -20,7 +21,8 @@ detailed_route -output_drc [report_file route_drc.rpt] \
 # rounds and 27 minutes in a trial.
 if {[info exists ::env(TOP_ROUTED_SETUP_MARGIN_PS)] && $::env(TOP_ROUTED_SETUP_MARGIN_PS) ne ""} {
   source $::env(LAYOUT_HOOKS)
-  repair_on_routed_wires $::env(TOP_ROUTED_SETUP_MARGIN_PS) $::env(ROUTED_HOLD_MARGIN_PS) $::env(ROUTED_EXTRACTION_RULES) 0
+  set routed_hold_margin [expr {[info exists ::env(TOP_ROUTED_HOLD_MARGIN_PS)] ? $::env(TOP_ROUTED_HOLD_MARGIN_PS) : $::env(ROUTED_HOLD_MARGIN_PS)}]
+  repair_on_routed_wires $::env(TOP_ROUTED_SETUP_MARGIN_PS) $routed_hold_margin $::env(ROUTED_EXTRACTION_RULES) 0
   report_route_markers [report_file route_drc.rpt]
 }
 save_stage 13_detail_route

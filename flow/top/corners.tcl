@@ -13,10 +13,44 @@ proc load_top_corners {stage} {
   }
   read_db [stage_file $stage odb]
   set ::clock_tree_built 1
+  if {[info exists ::env(TOP_BUDGETS_ON_WIRES)] && $::env(TOP_BUDGETS_ON_WIRES)} {
+    estimate_clock_wires
+  }
   read_tree_constraints
   set_propagated_clock [all_clocks]
   estimate_wires
   time_scan_enable
+}
+
+# BUDGETS ON WIRES
+# The SDC's budget reference is the register nearest the mean clock arrival
+# at the time the SDC is read. Sign-off reads it with the layout's
+# parasitics; read on a database without them, the flow chose a register
+# 15 ps earlier than the mean at SS on the routed top of release 1.1's first
+# build, and padded record inputs for hold that sign-off did not ask for.
+# With TOP_BUDGETS_ON_WIRES set, the clocks alone are created first, the
+# placement's wires are estimated with the clock nets known, and the whole
+# SDC is then read on those wires. The clocks are removed before it, so
+# that it creates them as before.
+proc estimate_clock_wires {} {
+  set channel [open $::env(SDC_FILE)]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set clocks [lsearch -all -inline -regexp $lines {^\s*create_clock\s}]
+  if {[llength $clocks] == 0} {
+    utl::error FLW 158 "$::env(SDC_FILE) creates no clock"
+  }
+  foreach line $clocks {
+    eval $line
+  }
+  set_propagated_clock [all_clocks]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::env(LAYER_RC)]} {
+    source $::env(LAYER_RC)
+  }
+  estimate_wires
+  estimate_parasitics -placement
+  delete_clock [all_clocks]
 }
 
 # With the tree built, the budget reference times the design while the SDC

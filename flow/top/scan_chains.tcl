@@ -215,6 +215,26 @@ proc stitch_top_chains {by_leaf} {
       lappend anchors $chain [list [expr {$x / $lane_chains_per_chain}] [expr {$y / $lane_chains_per_chain}]]
     }
     set own [dict get $elements $domain]
+    # With SCAN_ENDS_AT_PINS set, each chain first takes the top's own
+    # element nearest its scan_in pin and the one nearest its scan_out pin,
+    # so that the long wire from the pins at the foot of the spine to the
+    # chain's lanes lies between two flops, timed over the whole period,
+    # and not between a port and a flop, where the port's budget leaves
+    # less than half of it.
+    if {[info exists ::env(SCAN_ENDS_AT_PINS)] && $::env(SCAN_ENDS_AT_PINS)} {
+      for {set k 0} {$k < $count} {incr k} {
+        set chain [expr {[dict get $first_chain $domain] + $k}]
+        foreach {port end} {scan_in 3 scan_out 4} {
+          if {[llength $own] == 0} {
+            utl::error FLW 159 "$domain: no element of the top's own left for ${port}\[$chain\]"
+          }
+          set point [centre [[$block findBTerm ${port}\[$chain\]] getBBox]]
+          set best [nearest $own $point $end ""]
+          dict lappend chains $chain [lindex $own $best]
+          set own [lreplace $own $best $best]
+        }
+      }
+    }
     set share [expr {int(ceil([llength $own] / double($count)))}]
     set pairs {}
     set index 0
