@@ -112,10 +112,9 @@ it was taken out of the flow. A reading of the budgets as sign-off reads
 them was not built.
 
 Correction (runs/power-04): the +85.1 ps session and the 47 ps between the
-two references were read without wires. Its extraction does not reach
-timing unless it is asked for (``extract_parasitics ... -for_timing``), and
-that session did not ask; the 47 ps compare a wireless clock with
-sign-off's. Read again on the kept build with its extracted wires, the
+two references were read without wires: the layout tool's extraction
+reaches its timing only when asked to (tools/README.rst), and that session
+did not ask; the 47 ps compare a clock without wires with sign-off's. Read again on the kept build with its extracted wires, the
 flow's reference register gives ``rec4_data[66]`` +31.5 ps at SS, a
 reference chosen on estimated wires +21.0 ps, and sign-off +14.2 ps; the
 record input's FF hold reads +52.6 ps there.
