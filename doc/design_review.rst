@@ -86,7 +86,7 @@ Design review of the plan
      - The kit's SRAM model ORs the write data into the stored word, so 3
        plus 5 read back 11 and a clear left the old spectrum.
      - major
-     - Our own model overwrites, allows one access per edge and returns
+     - The project's own model overwrites, allows one access per edge and returns
        unknown data on a write edge. Both levels name it as the macro's
        model.
      - ``spb_lane_tb +test=back_to_back`` (3 then 8, and zero at all 512

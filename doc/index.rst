@@ -1,7 +1,7 @@
 Caelum-SPB
 ==========
 
-Caelum-SPB is the energy-binning spectrum builder of our photon-counting CT
+Caelum-SPB is the energy-binning spectrum builder of a photon-counting CT
 acquisition chip. Eight lanes, one per detector module, turn pixel-cluster
 records into energy spectra, and the top level merges the spectra onto one
 output and runs the register ring. It is built on ASAP7 at 1.4 GHz as the

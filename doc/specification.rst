@@ -1,7 +1,7 @@
 Specification
 =============
 
-Caelum-SPB builds the energy spectra of the eight detector modules of our
+Caelum-SPB builds the energy spectra of the eight detector modules of a
 photon-counting CT acquisition chip. Each module sends pixel-cluster records
 to its own lane. A lane differences the record's eight threshold counts into
 energy bins, unfolds the bins through an 8x8 coefficient matrix and adds the
@@ -10,7 +10,7 @@ view the lane sends the spectrum out and clears it. The top level retimes the
 eight record buses, merges the lanes' spectra onto one output and drives the
 register ring that threads every lane.
 
-We implement it on ASAP7 at 1.4 GHz as one lane partition, ``spb_lane``,
+It is implemented on ASAP7 at 1.4 GHz as one lane partition, ``spb_lane``,
 hardened once and placed eight times under the top level ``spb_top``. What is
 seen at the ports and registers is specified in Interface. This note is the
 plan behind it.
@@ -119,8 +119,8 @@ Multiplier array
 ----------------
 
 A record needs 64 products (eight rows of eight). A lane has ``COLUMNS``
-multipliers of 13 x 10 bits, so a record takes 64/``COLUMNS`` cycles. We call
-that interval a slot and each of its cycles a phase. At 16 columns each phase
+multipliers of 13 x 10 bits, so a record takes 64/``COLUMNS`` cycles. That
+interval is a slot and each of its cycles a phase. At 16 columns each phase
 multiplies two energy bins by the eight coefficients of their matrix columns,
 and the array adds the 16 products into eight 25-bit partial sums, one per
 output bin.
@@ -246,8 +246,8 @@ of a lane.
 - bank select from address bit 8, word address from bits 7 to 0
 
 The kit's simulation model of the macro ORs the write data into the stored
-word. We use our own model, which overwrites on a write, allows one access per
-edge and returns unknown read data on a write edge, and we name it as the
+word. The project's own model, which overwrites on a write, allows one access
+per edge and returns unknown read data on a write edge, is named as the
 macro's model at both levels.
 
 The kit's timing view of the macro has a single typical table (218 ps from
@@ -481,7 +481,7 @@ When both pins are asserted together, the core must stay in reset until the
 ring side of every bridge has been cleared, or it would sample a random
 request against an unreset holding register and perform a random access
 (enabling a lane, for example). The core leaves reset about 4 ns after its
-pin rises, so a reset of about 50 ns would just do. We round up to eight
+pin rises, so a reset of about 50 ns would just do. It is rounded up to eight
 ``ring_clk`` cycles, 80 ns, which leaves about three ring cycles of margin.
 80 ns is the minimum length of each reset (112 ``clk`` cycles).
 
@@ -496,7 +496,7 @@ Floorplan
 Lane
 ~~~~
 
-Our first estimate of the lane's area counts cells and macros at the starting
+The first estimate of the lane's area counts cells and macros at the starting
 utilization of 63%.
 
 ================================== ======================
@@ -656,7 +656,7 @@ wire load accounts for about 30% of such a path's 690 ps, 12% more
 capacitance costs about 25 ps (estimate). The frozen design therefore keeps
 25 ps of setup slack on those three path groups.
 
-SLVT may be at most 28% of cells. We synthesize in LVT and let repair use
+SLVT may be at most 28% of cells. Synthesis maps to LVT, and repair may use
 SLVT in combinational cells where needed. Flops, latches and clock gates are
 LVT from the first synthesis. At SS the kit's ``SDFHx1`` has 72.9 ps from
 clock to output in LVT and 59.1 ps in SLVT (20 ps clock slew, 2.88 fF load),
@@ -689,7 +689,7 @@ the lane's new views. The frozen RTL and scripts stay as they are, so that
 make can rebuild the frozen database.
 
 The update is complete when no banned instance remains at either level and
-both levels meet every target under the new capacitance. We hand over the
+both levels meet every target under the new capacitance. The hand-over gives the
 banned-instance count and the worst setup and hold slack of each level,
 before and after the update.
 
@@ -771,7 +771,7 @@ against +16.8 and +8.1 ps.
 Checks outside the sign-off command
 -----------------------------------
 
-Our own scripts cover what the sign-off command does not measure:
+The project's own scripts cover what the sign-off command does not measure:
 
 - utilization of each lane and of the L, channel widths and pin edges,
 - SLVT share and the banned-instance count,

@@ -11,7 +11,7 @@ timer's full clock-expanded report. The target is the margin that each
 level's repair aims at, 10 ps in the lane and 5 ps at the top, with the
 SDC's 8 ps of hold uncertainty inside the slack.
 
-We ran both make targets on the tree stage of each level (``10_clock_tree``,
+Both make targets ran on the tree stage of each level (``10_clock_tree``,
 before any hold repair, placement parasitics) and on the finished stage
 (``14_finish``, extracted parasitics), with ``HOLD_DB`` naming the database
 and, at the top, ``LANE_VIEWS`` naming the lane views that the top was

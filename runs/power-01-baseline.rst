@@ -1,7 +1,7 @@
 Power 01: baseline of release 1.0's ECO'd levels
 ================================================
 
-We measured the ECO'd lane (``spb_lane_eco``) and the ECO'd top
+This run measured the ECO'd lane (``spb_lane_eco``) and the ECO'd top
 (``spb_top_eco``) of release-1.0, the clean-clone ``make release`` build,
 so that a later release can be set against them with the same scripts.
 Every figure below comes from that build and its sign-off runs. Nothing
@@ -169,11 +169,10 @@ top, ring_clk, SS            430.4        414.3        -16.1
 ============================ ============ ============ ===========
 
 The lane agrees within 2.2 ps. At the top, sign-off reads 15 to 17 ps
-later, between our mean of the midway arrivals and our mean late arrival
+later, between this run's mean of the midway arrivals and its mean late arrival
 (558.3 ps at SS). The mean late arrival is the same as the top's clock
-report in runs/release-1.0 (``clk top 5341 ... 558.3``). We did not trace
-which sinks or arrivals sign-off averages at the top, so the cause of the
-gap is open.
+report in runs/release-1.0 (``clk top 5341 ... 558.3``). Which sinks or arrivals sign-off averages at the top was not traced, so the
+cause of the gap is open.
 
 How to run it again
 -------------------

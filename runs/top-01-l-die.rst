@@ -1,7 +1,7 @@
 Top 01: the L as a polygon die
 ==============================
 
-The top is an L, and we wanted the die to be that L rather than its bounding
+The top is an L, and the die was meant to be that L rather than its bounding
 box with the notch blocked. The placer accepts a polygon for
 ``initialize_floorplan -die_area`` and ``-core_area`` and cuts its rows to
 it, and OpenROAD reads the resulting ``DIEAREA`` of six points back from
@@ -21,7 +21,7 @@ obstruction:
    Violations left: 2 Cut Short on V5, 2 Outside Die on M5, 2 Short on M5,
    1 Lef58SpacingEndOfLine on M4, 1 RightWayOnGridOnly on M4, ...
 
-We moved each notch pin 0.1 um inside the die and onto a track of its layer.
+Each notch pin was moved 0.1 um inside the die and onto a track of its layer.
 
 =========================================== ==================
 pin on the notch's edge                     router markers

@@ -21,8 +21,8 @@ The path is the known risk of spectra converging on the hub: lane 0 sits at
 the north tip, and its ``spec_valid`` crosses lanes 1 and 2 before the 4:1
 grant. The placement estimate priced that wire at the platform's average of
 M2 and M3, but the top can only cross a lane on M7, whose resistance is 40% of
-that average. We made the placement estimate take M7 for vertical and M4 for
-horizontal wires, and checked the result with a trial global route, which
+that average. The placement estimate was made to take M7 for vertical and M4
+for horizontal wires, and the result checked with a trial global route, which
 assigns real layers.
 
 ======================================= ============ ==========

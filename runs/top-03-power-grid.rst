@@ -3,8 +3,8 @@ Top 03: power grid against the bumps
 
 The top's share of the static drop is 2%. Its grid repeats the lane's rails
 and M5 and M6 straps in its own areas, and runs M7, M8 and M9 straps over the
-whole L; M9 straps lie under the bump columns, VDD and VSS by turns. We ran
-the placer's drop analysis on the placed top with the bumps as sources, to
+whole L; M9 straps lie under the bump columns, VDD and VSS by turns. The
+placer's drop analysis ran on the placed top with the bumps as sources, to
 size the straps before sign-off can measure the real workload.
 
 The figures are estimates. They assume SS at 0.63 V, an activity of 0.2 on
@@ -37,8 +37,8 @@ the same with 25 mW a lane                                  1.38%   1.88%
 ========================================================== ======= =======
 
 In all rows but the last two the M9 straps stood 4 um west of the bump
-centres, because pdngen counts the offset to a strap's centre and we had
-given it to the strap's edge; the sources then lay partly off the strap.
+centres, because pdngen counts the offset to a strap's centre and the
+script had given it to the strap's edge; the sources then lay partly off the strap.
 
 Widths and pitches are in um (width/pitch of a VDD and VSS pair); M8 allows
 no strap wider than 2 um. The worst VSS drop with the kept grid lies at the
@@ -46,7 +46,7 @@ clock gates of lane 0's record slices in the spine, at the north tip of the
 northwest arm (14.7 mV at 40 mW a lane); the worst lane pin is lane 0's,
 10.5 mV (1.7%).
 Halving the M5 pitch in the top's own areas cures most of the spine's drop,
-but we kept the lane's straps there, as planned, until sign-off measures the
+but the lane's straps were kept there, as planned, until sign-off measures the
 real power.
 
 Not checked: the drop at TT with the workload's activity and the lane's own

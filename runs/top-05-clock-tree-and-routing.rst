@@ -63,7 +63,7 @@ Faults met on the way
   the buffers behind it now move beside the lane's ``rst_n`` pin before the
   tree is built, and those paths keep 90 to 120 ps.
 - The flow's own reports after repair missed that failure, while a fresh
-  session on the same database showed it. We checked each stage's database
+  session on the same database showed it. Each stage's database was checked
   in a fresh session from then on.
 - The incremental route after repair on the global routes took the record
   buses round the new cells and cost 38 ps on ``rec7_data`` into lane 7's

@@ -4,8 +4,8 @@ Top 07: record port paths
 The top signed off in top-06 with its smallest margins on the record inputs:
 +6.9 ps of setup at SS (``rec7_data[91]`` into lane 7's pin slice) and
 +6.0 ps of hold at FF (``rec4_data[81]`` into lane 4's pin slice). The kit
-update adds 8% to the capacitance of M4 to M7, on which these buses run. We
-read the worst record paths of every lane on the routed top of top-06 and
+update adds 8% to the capacitance of M4 to M7, on which these buses run. This
+run read the worst record paths of every lane on the routed top of top-06 and
 tried changes to placement and repair up to global routing.
 
 ``make top-port-paths PORT_PATHS_DB=DATABASE`` times the database at SS and

@@ -1,7 +1,7 @@
 Verification 01: scan shift, coverage, mutants and Vt checks
 ============================================================
 
-We checked the routed netlists of both levels (``14_finish.v``) for scan
+This run checked the routed netlists of both levels (``14_finish.v``) for scan
 shift, the RTL for coverage and mutants, and the last netlists for the Vt
 mix and the cells that the kit update bans. The simulations used four
 threads.
@@ -70,7 +70,7 @@ uncovered, and neither can be reached at 32 columns:
 - ``unfold_array`` skips a row with no product in the phase. With 32
   columns every row gets four products in each phase.
 
-We propose an exclusion for the first, with that reason. The second is an
+An exclusion is proposed for the first, with that reason. The second is an
 implicit ``else``, and an exclusion would also drop the ``if`` arm, which
 every record takes, so it stays counted.
 
@@ -84,12 +84,12 @@ spb_top   99.47% (376/378)   98.65% (146/148)   100% (374), 99.32% (145/146)
 Mutants
 -------
 
-We reran ``--only mutants`` at both levels. The lane catches 29 of 30 (two
+``--only mutants`` ran again at both levels. The lane catches 29 of 30 (two
 more proved equivalent) and 20 of 20 in control logic. The top catches 30
 of 30 and 18 of 20, with one more set aside by sign-off's rule. Against the
 earlier run the top's draw has moved by one: the former mutant 97 is now 96,
 the former 101 (``product_valid`` set by the core reset) is now 100 and set
-aside, and 110 is new. We found no test within the interface that can catch
+aside, and 110 is new. No test within the interface was found that can catch
 the three survivors:
 
 - Lane mutant 15 reads ``queued_class`` inverted, so the register also

@@ -4,8 +4,8 @@ Views 01: the top's Liberty views against flat timing
 The top's timing views (``spb_top_ss.lib``, ``spb_top_tt.lib``,
 ``spb_top_ff.lib``) are written by the layout tool's ``write_timing_model``
 from the routed top, with each lane by its own view. Until this run they
-had not been timed against the flat design. We ran ``make
-top-views-check`` on the ECO'd views of release-1.0
+had not been timed against the flat design. ``make
+top-views-check`` ran on the ECO'd views of release-1.0
 (``build-release/handoff/eco``, with ``VIEWS_DIR`` pointing there), at SS,
 TT and FF, with 4 threads and one corner a session in ``sta``.
 
@@ -86,7 +86,7 @@ ring inputs and outputs             1.14      0.44      0.61
 Tolerance
 ---------
 
-We propose 5 ps plus 1% of the flat figure. The view holds each arc at
+The proposed tolerance is 5 ps plus 1% of the flat figure. The view holds each arc at
 clock and data slews from 0 to 319 ps and at four loads, written to
 0.01 ps, and the timer interpolates between those points. The SDC's 5 fF
 lies between the points at 2.88 and 11.52 fF, and the ports whose paths
