@@ -168,3 +168,69 @@ Not run or not checked here
   windows the three draws cover together was not counted.
 - The top's hand-off timing views were built but not timed against the
   flat design.
+
+Targets (moved from the README at release 1.1)
+-----------------------------------------------
+
+Every measured figure in both tables is from release-1.0. The frozen
+figures are the same as in lane-03 and top-08, and the ECO'd ones as in
+eco-01, to their last digit; the release run's DEFs and lane GDS are byte
+for byte those of the earlier build, the top GDS apart from their date
+stamps.
+
+=============== ======================================= ==============================
+level           outline                                 area
+=============== ======================================= ==============================
+``spb_lane``    139.536 x 86.4 um, 63.2% utilization    12,056 um2
+                at the start
+``spb_top``     L with a bounding box of                135,738 um2 (L), 178,064 um2
+                301.968 x 589.680 um                    (bounding box)
+=============== ======================================= ==============================
+
+========================================= ================= ========================== ==========================
+target                                    specification     frozen                     after the ECO
+========================================= ================= ========================== ==========================
+lane records per 1,000 cycles             >= 495            500                        500
+block records per 1,000 cycles            >= 3,960          4,000                      4,000
+block records per 1,000 cycles, draining  >= 990            1,000                      1,000
+lane cells at first synthesis             38,000 (estimate) 29,420 (32 columns)        same netlist
+top cells of its own logic                27,000 (estimate) 13,237                     same netlist
+cells of all levels, as placed            about 330,000     265,466 (8 x 30,364 +      not placed again
+                                                            22,554), after detailed
+                                                            placement
+cells of all levels, routed               none              298,373 (8 x 33,758 +      302,686 (8 x 34,296 +
+                                                            28,309)                    28,318)
+lane outline (area goal)                  <= 12,056 um2     12,056 um2                 12,056 um2 (kept)
+L outline, bounding box (area goal)       <= 178,065 um2    178,064 um2                178,064 um2 (kept)
+channels between lanes                    <= 12 um          10.8 um, spine 11.664 um   kept
+setup at SS, routed (sign-off)            >= 0              lane +46.4, top +16.8 ps   lane +45.4, top +20.3 ps
+hold at FF, routed (sign-off)             >= 0              lane +7.5, top +8.1 ps     lane +8.0, top +8.5 ps
+flat timing across the levels, func,      >= 0              SS +33.3 setup,            SS +36.1 setup,
+between registers                                           FF +8.2 hold               FF +8.5 hold
+global route overflow                     0                 lane 0, top 0              lane 0, top 0
+router DRC markers                        0                 lane 0, top 0              lane 0, top 0
+sign-off DRC violations                   0                 lane 0, top 0 (windows     lane 0, top 0 (windows
+                                                            drawn)                     drawn)
+static IR drop                            1% lane, 2% top   lane 0.37%, top 1.77%      lane 0.42%, top 1.81%
+power on the sustained workload           none              lane 34.4, top 284.8 mW    lane 35.1, top 290.6 mW
+SLVT share of cells                       <= 28%            lane 0%, top 4.17%         lane 0%, top 4.45%
+SLVT flops, latches and clock gates       0                 0 at both levels           0 at both levels
+instances the kit update bans             0 after the ECO   lane 11,917, top 5,386     0 at both levels
+line and branch coverage                  >= 90%            lane 100 / 99.2%,          lane 100 / 99.2%,
+                                                            top 100 / 99.3%            top 100 / 99.3%
+mutants caught, all / control             >= 26 of 30 /     lane 29 of 30 / 20 of 20,  the same
+                                          >= 14 of 20       top 30 of 30 / 19 of 20
+scan chains that shift                    all               24 of 24                   24 of 24
+========================================= ================= ========================== ==========================
+
+The requirements give about 330,000 cells as placed. At 32 columns, the
+top of the range, the block has 265,466 after detailed placement, and the
+specification (Multiplier array) states that planned size. No logic is
+added to reach the estimate.
+
+SRAM path figures rest on the kit's typical-only ``fakeram_256x64`` view and
+are estimates at every corner.
+
+``COLUMNS`` is 32. Trial synthesis gave 19,531 cells at the planned 16
+columns and 28,071 at 32, and 32 comes nearest the estimate of 38,000 cells a
+lane (see Specification, Multiplier array).
