@@ -79,7 +79,9 @@ clock           ``func``        ``shift``       note
 =============== =============== =============== =======================================
 
 The block's timing assumes 21 ps of setup and 8 ps of hold uncertainty on
-each clock. Both clocks must run whenever a reset is asserted. The timing
+each clock. Both clocks must run whenever a reset is asserted. Either clock
+may stop while no reset is asserted; an open bridge access completes once
+both run. The timing
 views carry the block's clock insertion delay, and every port budget below
 counts from the mean clock arrival at the block's registers. The chip's
 ``clk`` tree should be balanced against that delay at the PHY's and the DMA's
@@ -152,8 +154,9 @@ raised by seven, modulo 16. The host checks bit 29 (done) and bit 28
 the word ``0xC380_0001``. It returns as ``0xEA80_0001`` when served and as
 ``0xDA80_0001`` when the lane's bridge was busy.
 
-A lane's bridge serves one access at a time and stays busy for about six
-``ring_clk`` cycles. A host that waits for each word to return before it
+A lane's bridge serves one access at a time, and serves a word again from
+the sixth ``ring_clk`` edge after the one that served the last (Interface,
+section Bridge accesses). A host that waits for each word to return before it
 sends the next one to the same lane is rarely refused. Words to different
 lanes can be sent in consecutive cycles, because each lane has its own
 bridge.
@@ -168,6 +171,8 @@ through the lane's read-data registers.
 2. Read 0xF1 until bit 0 (read data valid) is 1. These reads are answered at
    once and never refused.
 3. Read 0xF0, which carries the value.
+
+A ring reset clears the flag; a read open across it is sent again.
 
 Node 0's registers and the lane's 0xF0 and 0xF1 return their value in the
 data field of the word itself.

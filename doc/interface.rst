@@ -64,9 +64,6 @@ port                    dir   width meaning
 ``scan_out``            out   8     chain outputs
 ======================= ===== ===== ==============================================
 
-In the RTL the scan outputs are driven low and the scan inputs are unread.
-The chains are stitched after placement.
-
 Record format
 -------------
 
@@ -132,7 +129,8 @@ every two cycles, so the lane takes one record every two cycles while its
 spectra can leave.
 
 A last-subframe record enters the array only after it has reserved an entry in
-the lane's spectrum queue (eight entries). A full queue therefore holds
+the lane's spectrum queue (eight entries). The oldest queue entry is the
+lane's output register. A full queue therefore holds
 records at the array entry and, once the lane's input is full, holds
 ``rec<n>_ready`` low through the slices. A record that does not close a view
 waits only behind a last-subframe record that waits for an entry, so that the
@@ -148,8 +146,9 @@ The merge tree takes spectra from the eight lanes round-robin, in two groups of
 four (lanes 0 to 3 and 4 to 7) and then between the groups. Spectra of one
 lane leave in the order of their records. The order between lanes is free.
 With ``spec_ready`` held high the output carries one spectrum per cycle while
-any lane has one, and each lane gets at least one output slot in eight when
-all lanes compete.
+any lane has one, and when all lanes compete each lane gets at least one of
+every eight consecutive transfers. The latency through the tree is free: a
+stage whose granted input has nothing takes one cycle to grant another.
 
 The output slice is a two-entry skid buffer. ``spec_valid`` and ``spec_data``
 come from its output register, which advances in the same cycle as
@@ -224,6 +223,8 @@ address   access contents
 0xF2-0xFF R      0; writes are ignored
 ========= ====== ================================================================
 
+Bits not listed read 0 and ignore writes.
+
 A coefficient read returns the value sign-extended to 16 bits. Coefficients
 have no reset and keep their values through a core reset. ``idle`` is 1 when
 the lane's input is empty and no record is in the array, the normalizer or the
@@ -236,8 +237,11 @@ A valid hop-0 word for a bridge address is served only when the bridge is
 free. The node then sets done, loads address, data and direction into its
 holding register and raises its request. If the bridge is busy the word is
 passed on with refused set and done clear, and has no effect. The bridge is
-busy from the request until the core's acknowledge has fallen again, about
-six ``ring_clk`` cycles.
+busy from the request until the core's acknowledge has fallen again. With
+both clocks at their ``func`` rates and no reset, the bridge serves a word
+again from the sixth ``ring_clk`` edge after the one that served the last,
+and 0xF1 shows a read's valid flag from the fourth, before the bridge is free
+again.
 
 Writes are posted: the served word only says that the write was taken. A read
 clears the read-data valid flag when it is served and sets it when the core's
@@ -307,7 +311,8 @@ Ring reset alone
   cleared. The holding registers keep their values, so a request that the
   core has already seen completes, with correct data. The node raises no new
   request until the core's acknowledge has fallen.
-- A read that the reset interrupts leaves the valid flag clear.
+- A read that the reset interrupts leaves the valid flag clear. 0xF0 then
+  holds the last read's value or the interrupted read's.
 - Record traffic is not affected.
 
 Both resets
@@ -348,4 +353,6 @@ In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. Lane chains
 13 are on ``clk`` and 14 and 15 on ``ring_clk``. Each top chain threads four
 lane chains of its domain and a share of the top's own flops. ASAP7's scan
 flop has only an inverted output, so a chain may invert. The clock gates'
-test enable is ``scan_en``.
+test enable is ``scan_en``. In the RTL of both levels the scan outputs are
+driven low and the scan inputs are unread; the chains are stitched after
+placement.

@@ -30,7 +30,7 @@ cells                                38,000 per lane, 27,000 of the top's own,
 SRAM macros                          4 ``fakeram_256x64`` per lane, 32 in all
 multiplier columns (``COLUMNS``)     32 per lane after trial synthesis
                                      (planned 16, 4 to 32 allowed)
-record rate                          one per lane every 4 cycles, 2 per cycle
+record rate                          one per lane every 2 cycles, 4 per cycle
                                      for the block, 1 per cycle while draining
 clusters                             512 per lane
 core clock ``clk``                   714 ps (1.4 GHz) at SS, 0.63 V, 100 C
@@ -161,7 +161,7 @@ Pipeline
 
 A record enters the array on a slot boundary. Slot boundaries fall every
 64/``COLUMNS`` cycles, counted from the end of the lane's core reset. The
-table gives the edge at which each planned stage loads, counted from the edge
+table gives the edge at which each stage loads, counted from the edge
 ``s`` at which the record's first phase loads O, for a slot of ``P`` cycles.
 The queue depth below rests on this latency.
 
@@ -172,13 +172,13 @@ I          input skid buffer               before ``s``
 D          energy bins                     before ``s``
 O          operand select, one per phase   s to s+P-1       s to s+3
 M1, M2     multiply, two stages            up to s+P+1      up to s+5
+R0         SRAM address                    s+P+1            s+5
 A          partial sums                    s+P+2 (last)     s+6
+(read)     SRAM read                       s+P+2            s+6
 N          round, shift, zero if negative  s+P+3            s+7
-R0         SRAM address                    s+P+4            s+8
-(read)     SRAM read                       s+P+5            s+9
-R1         read data                       s+P+6            s+10
-U          sum or zero, spectrum to queue  s+P+7            s+11
-(write), W SRAM write, forwarding copy     s+P+8            s+12
+R1         read data                       s+P+3            s+7
+U          sum or zero, spectrum to queue  s+P+4            s+8
+(write), W SRAM write, forwarding copy     s+P+5            s+9
 ========== =============================== ================ ============
 
 From O to the write the pipeline never stalls. Back-pressure acts only at the
@@ -270,7 +270,7 @@ Spectrum queue
 
 A last-subframe record enters the array only after it has reserved an entry
 in the lane's spectrum queue. It holds the entry until its spectrum leaves
-the queue, at the earliest one cycle after U, so for ``H = P + 8`` cycles.
+the queue, at the earliest one cycle after U, so for ``H = P + 5`` cycles.
 At full rate a lane starts a record every ``P`` cycles, so at most
 ``H/P + 1`` reservations, rounded down, are held while the output takes each spectrum at
 once.
@@ -278,10 +278,10 @@ once.
 ========= ============ ================= ====================================
 COLUMNS   ``H``        reservations      spare entries of eight
 ========= ============ ================= ====================================
-4         24 cycles    2                 6
-8         16 cycles    3                 5
-16        12 cycles    4                 4 (16 cycles of output wait)
-32        10 cycles    6                 2
+4         21 cycles    2                 6
+8         13 cycles    2                 6
+16        9 cycles     3                 5 (20 cycles of output wait)
+32        7 cycles     4                 4
 ========= ============ ================= ====================================
 
 The eight entries cover the records in flight at every allowed ``COLUMNS``
@@ -297,17 +297,17 @@ A lane takes one record per slot, two cycles at 32 columns (four at the
 planned 16), and eight lanes take four records per cycle (two at 16). The merge tree and the output carry one spectrum
 per cycle. When every record closes its view, every record produces a
 spectrum, so the block then takes one record per cycle. Each lane gets at
-least one output slot in eight, half its own rate, and its queue and input
-fill until ``rec_ready`` throttles it.
+least one output slot in eight, a quarter of its rate at 32 columns, and its
+queue and input fill until ``rec_ready`` throttles it.
 
-The sustained testbench run measures these rates. Its minimums are 1% below
-the rates planned at 16 columns, and they hold at 32 with room.
+The sustained testbench run measures these rates. Its minimums are the
+specification's limits, 1% below the rates at 32 columns.
 
 =============================================== ============ ===================
 run                                             planned      minimum
 =============================================== ============ ===================
-one lane, output ready                          250          247.5
-block, eight lanes fed, output ready            2,000        1,980
+one lane, output ready                          500          495
+block, eight lanes fed, output ready            4,000        3,960
 block, every record closes its view             1,000        990
 =============================================== ============ ===================
 
@@ -321,6 +321,7 @@ its lane, so the wire between them gets a full cycle. The buses to lanes 4
 and 7 are the longest, at about 300 um (see Floorplan below).
 
 The merge tree is two levels of register slices ahead of the output slice.
+Each merge stage is a two-entry register slice, as the output slice is.
 The two 4:1 stages and the 2:1 stage grant round-robin, so every lane gets at
 least one output slot in eight when all lanes compete. The lane index is added
 to the spectrum word on the way.
@@ -354,8 +355,8 @@ in one cycle and raises an acknowledge, which returns through a two-stage
 synchronizer. The ring side then drops the request and waits for the
 acknowledge to fall. The holding register is stable while the request is
 high, so the core takes it without a synchronizer. A bridge access occupies
-the bridge for about six ``ring_clk`` cycles, most of it in the two passes
-through the ring-side synchronizer.
+the bridge for six ``ring_clk`` edges (Interface, section Bridge accesses),
+most of them in the two passes through the ring-side synchronizer.
 
 Read data returns through the node's read-data registers at 0xF0 and 0xF1,
 which the node answers at once. Their valid flag is cleared by starting a
@@ -365,8 +366,8 @@ A coefficient write is applied in one core cycle. Each record reads each
 coefficient in exactly one phase, so it sees either the old or the new value
 of that coefficient. Loading a whole matrix is a different matter. One write
 per bridge turn gives at least 64 ``ring_clk`` cycles (896 core cycles) for a
-matrix and, with the bridge busy about six cycles per access, rather 384
-(3.8 us). At one record every four cycles, between about 224 and 1,300
+matrix and, with the bridge busy six cycles per access, rather 384
+(3.8 us). At one record every two cycles, between about 450 and 2,700
 records would see part of the old matrix and part of the new. A consistent
 load therefore disables the lane and waits for ``idle`` first (Interface,
 section Bridge accesses).
