@@ -1,8 +1,8 @@
 {
   "top": "spb_top",
   "files": [
-    "rtl/spb_top.sv",
-    "rtl/rec_slice.sv",
+    "rtl/release_1_0/spb_top.sv",
+    "rtl/release_1_0/rec_slice.sv",
     "rtl/skid_buffer.sv",
     "rtl/spec_merge.sv",
     "rtl/merge_stage.sv",

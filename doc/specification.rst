@@ -317,7 +317,9 @@ Top level
 ---------
 
 Each record bus passes two register slices, one at the pins and one beside
-its lane, so the wire between them gets a full cycle. The buses to lanes 4
+its lane, so the wire between them gets a full cycle. The slices carry the
+record's bits 106:0. The reserved bits 127:107 have no flops: the top leaves
+them unread at its pins and drives each lane's low. The buses to lanes 4
 and 7 are the longest, at about 300 um (see Floorplan below).
 
 The merge tree is two levels of register slices ahead of the output slice.

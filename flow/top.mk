@@ -29,6 +29,12 @@ TOP_LANE_TIMING := $(TOP_LANE_LIB)
 TOP_RTL := rtl/spb_top.sv rtl/rec_slice.sv rtl/skid_buffer.sv rtl/spec_merge.sv rtl/merge_stage.sv \
   rtl/spec_slice.sv rtl/ring_top.sv rtl/reset_sync.sv rtl/sync_cell.sv rtl/clock_gate.sv
 TOP_BOX_RTL := rtl/spb_lane.sv
+
+# Release 1.0's top and record slice, which carried all 128 record bits.
+ifeq ($(RELEASE),1.0)
+TOP_RTL := $(patsubst rtl/%.sv,rtl/release_1_0/%.sv,$(filter rtl/spb_top.sv rtl/rec_slice.sv,$(TOP_RTL))) \
+  $(filter-out rtl/spb_top.sv rtl/rec_slice.sv,$(TOP_RTL))
+endif
 TOP_FUNC_SDC := constraints/spb_top.func.sdc
 TOP_SHIFT_SDC := constraints/spb_top.shift.sdc
 

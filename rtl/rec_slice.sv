@@ -1,20 +1,21 @@
-// Record register slice whose ready stays low while its reset is asserted.
+// Record register slice over the record's used bits 106:0, whose ready stays
+// low while its reset is asserted.
 module rec_slice (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         in_valid,
-  input  logic [127:0] in_data,
+  input  logic [106:0] in_data,
   output logic         in_ready,
   output logic         out_valid,
-  output logic [127:0] out_data,
+  output logic [106:0] out_data,
   input  logic         out_ready
 );
 
   logic room;
 
   skid_buffer #(
-    .WIDTH  (128),
+    .WIDTH  (107),
     .GROUPS (1)
   ) u_buffer (
     .clk       (clk),

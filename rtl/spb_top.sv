@@ -47,10 +47,10 @@ module spb_top (
   logic [7:0][127:0]  pin_data;
   logic [7:0]         pin_ready;
   logic [7:0]         slice_valid;
-  logic [7:0][127:0]  slice_data;
+  logic [7:0][106:0]  slice_data;
   logic [7:0]         slice_ready;
   logic [7:0]         lane_rec_valid;
-  logic [7:0][127:0]  lane_rec_data;
+  logic [7:0][106:0]  lane_rec_data;
   logic [7:0]         lane_rec_ready;
 
   logic [7:0]         lane_spec_valid;
@@ -64,6 +64,7 @@ module spb_top (
   logic [8:0][31:0]   ring_word;          // entry n feeds lane n, entry 8 returns from lane 7
   logic [7:0][7:0]    unused_scan_out;    // lane chains are stitched after placement
   logic [15:0]        unused_scan_in;
+  logic [7:0][20:0]   unused_reserved;   // record bits 127:107, which no lane reads
 
   // RESETS
   reset_sync #(
@@ -107,13 +108,17 @@ module spb_top (
 
   // RECORD SLICES
   // One slice sits at the pins and one beside the lane. Both take the lane's own reset.
+  // They carry bits 106:0; the reserved bits 127:107 are unread, and each lane's are
+  // driven low.
   for (genvar lane = 0; lane < 8; lane++) begin : gen_record
+    assign unused_reserved[lane] = pin_data[lane][127:107];
+
     rec_slice u_pin_slice (
       .clk       (clk),
       .rst_n     (lane_rst_n[lane]),
       .scan_en   (scan_en),
       .in_valid  (pin_valid[lane]),
-      .in_data   (pin_data[lane]),
+      .in_data   (pin_data[lane][106:0]),
       .in_ready  (pin_ready[lane]),
       .out_valid (slice_valid[lane]),
       .out_data  (slice_data[lane]),
@@ -140,7 +145,7 @@ module spb_top (
     .rst_n      (lane_rst_n[0]),
     .ring_rst_n (lane_ring_rst_n[0]),
     .rec_valid  (lane_rec_valid[0]),
-    .rec_data   (lane_rec_data[0]),
+    .rec_data   ({21'd0, lane_rec_data[0]}),
     .rec_ready  (lane_rec_ready[0]),
     .spec_valid (lane_spec_valid[0]),
     .spec_data  (lane_spec_data[0]),
@@ -158,7 +163,7 @@ module spb_top (
     .rst_n      (lane_rst_n[1]),
     .ring_rst_n (lane_ring_rst_n[1]),
     .rec_valid  (lane_rec_valid[1]),
-    .rec_data   (lane_rec_data[1]),
+    .rec_data   ({21'd0, lane_rec_data[1]}),
     .rec_ready  (lane_rec_ready[1]),
     .spec_valid (lane_spec_valid[1]),
     .spec_data  (lane_spec_data[1]),
@@ -176,7 +181,7 @@ module spb_top (
     .rst_n      (lane_rst_n[2]),
     .ring_rst_n (lane_ring_rst_n[2]),
     .rec_valid  (lane_rec_valid[2]),
-    .rec_data   (lane_rec_data[2]),
+    .rec_data   ({21'd0, lane_rec_data[2]}),
     .rec_ready  (lane_rec_ready[2]),
     .spec_valid (lane_spec_valid[2]),
     .spec_data  (lane_spec_data[2]),
@@ -194,7 +199,7 @@ module spb_top (
     .rst_n      (lane_rst_n[3]),
     .ring_rst_n (lane_ring_rst_n[3]),
     .rec_valid  (lane_rec_valid[3]),
-    .rec_data   (lane_rec_data[3]),
+    .rec_data   ({21'd0, lane_rec_data[3]}),
     .rec_ready  (lane_rec_ready[3]),
     .spec_valid (lane_spec_valid[3]),
     .spec_data  (lane_spec_data[3]),
@@ -212,7 +217,7 @@ module spb_top (
     .rst_n      (lane_rst_n[4]),
     .ring_rst_n (lane_ring_rst_n[4]),
     .rec_valid  (lane_rec_valid[4]),
-    .rec_data   (lane_rec_data[4]),
+    .rec_data   ({21'd0, lane_rec_data[4]}),
     .rec_ready  (lane_rec_ready[4]),
     .spec_valid (lane_spec_valid[4]),
     .spec_data  (lane_spec_data[4]),
@@ -230,7 +235,7 @@ module spb_top (
     .rst_n      (lane_rst_n[5]),
     .ring_rst_n (lane_ring_rst_n[5]),
     .rec_valid  (lane_rec_valid[5]),
-    .rec_data   (lane_rec_data[5]),
+    .rec_data   ({21'd0, lane_rec_data[5]}),
     .rec_ready  (lane_rec_ready[5]),
     .spec_valid (lane_spec_valid[5]),
     .spec_data  (lane_spec_data[5]),
@@ -248,7 +253,7 @@ module spb_top (
     .rst_n      (lane_rst_n[6]),
     .ring_rst_n (lane_ring_rst_n[6]),
     .rec_valid  (lane_rec_valid[6]),
-    .rec_data   (lane_rec_data[6]),
+    .rec_data   ({21'd0, lane_rec_data[6]}),
     .rec_ready  (lane_rec_ready[6]),
     .spec_valid (lane_spec_valid[6]),
     .spec_data  (lane_spec_data[6]),
@@ -266,7 +271,7 @@ module spb_top (
     .rst_n      (lane_rst_n[7]),
     .ring_rst_n (lane_ring_rst_n[7]),
     .rec_valid  (lane_rec_valid[7]),
-    .rec_data   (lane_rec_data[7]),
+    .rec_data   ({21'd0, lane_rec_data[7]}),
     .rec_ready  (lane_rec_ready[7]),
     .spec_valid (lane_spec_valid[7]),
     .spec_data  (lane_spec_data[7]),
