@@ -54,7 +54,9 @@ LANE_LAYOUT_DONT_USE := DFFHQ* DFFLQ* DFFASRHQNx1_* SDFL* DHL* DLL*
 # register nearest the mean clock arrival) is chosen on estimated wires
 # rather than on none, as sign-off chooses it on extracted ones, and the
 # routed top is repaired to 50 ps of setup and 5 ps of hold on the
-# updated rules (runs/power-04).
+# updated rules (runs/power-04). Every extraction of the flow, the routed
+# repairs' and each level's finish stage, uses the updated rules, so the
+# lane's views, the routed checks and flat timing read the update.
 # Release 1.0 keeps the kit as it was and takes the update by ECO.
 ifeq ($(RELEASE),1.1)
 LANE_DONT_USE += *xp33_*
@@ -62,7 +64,7 @@ LANE_LAYOUT_DONT_USE += *xp33_*
 RELEASE_LAYOUT_SETTINGS = LAYER_RC=$(KIT_BUILD)/layer_rc.tcl RAM_GATE_LEVELS=3 LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
   PLACEMENT_DONT_USE=1 PLACEMENT_HOLD_REPAIR=0 SRAM_HOLD_ROUND=0 KEEP_PORT_BUFFERS=1 \
   PORT_SLICE_SKEW_PS=20 RECORD_PIN_STRIP_UM=3.0 \
-  ROUTED_SETUP_MARGIN_PS=55 ROUTED_HOLD_MARGIN_PS=$(ROUTED_HOLD_MARGIN_PS) ROUTED_EXTRACTION_RULES=$(KIT_BUILD)/rcx_patterns.rules \
+  ROUTED_SETUP_MARGIN_PS=55 ROUTED_HOLD_MARGIN_PS=$(ROUTED_HOLD_MARGIN_PS) EXTRACTION_RULES=$(KIT_BUILD)/rcx_patterns.rules \
   $(if $(TOP_ROUTED_SETUP_MARGIN_PS),TOP_ROUTED_SETUP_MARGIN_PS=$(TOP_ROUTED_SETUP_MARGIN_PS) TOP_ROUTED_HOLD_MARGIN_PS=$(TOP_ROUTED_HOLD_MARGIN_PS)) \
   TOP_BUDGETS_ON_WIRES=1 SCAN_ENDS_AT_PINS=1
 TOP_ROUTED_SETUP_MARGIN_PS ?= 50

@@ -32,6 +32,15 @@ proc save_stage {stage args} {
   }
 }
 
+# The extraction rules: those that EXTRACTION_RULES names where it is set,
+# else the installed kit's.
+proc extraction_rules {} {
+  if {[info exists ::env(EXTRACTION_RULES)] && $::env(EXTRACTION_RULES) ne ""} {
+    return $::env(EXTRACTION_RULES)
+  }
+  return [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+}
+
 proc report_file {name} {
   file mkdir $::env(REPORTS_DIR)
   return [file join $::env(REPORTS_DIR) $name]

@@ -24,7 +24,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
 if {[info exists ::env(ROUTED_SETUP_MARGIN_PS)] && $::env(ROUTED_SETUP_MARGIN_PS) ne ""} {
   source $::env(LAYOUT_HOOKS)
   set_dont_use $::env(DONT_USE_CELLS)
-  repair_on_routed_wires $::env(ROUTED_SETUP_MARGIN_PS) $::env(ROUTED_HOLD_MARGIN_PS) $::env(ROUTED_EXTRACTION_RULES)
+  repair_on_routed_wires $::env(ROUTED_SETUP_MARGIN_PS) $::env(ROUTED_HOLD_MARGIN_PS) $::env(EXTRACTION_RULES)
   report_route_markers [report_file 13_detail_route_drc.rpt]
 }
 

@@ -21,7 +21,10 @@ save_stage 14_finish def netlist
 report_unrouted [report_file 14_finish_routing.txt]
 
 # EXTRACTION
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# With the rules that EXTRACTION_RULES names where it is set (the updated
+# kit's), else with the installed kit's. The lane's views are timed on this
+# SPEF.
+extract_parasitics -ext_model_file [extraction_rules]
 set spef [stage_file 14_finish spef]
 write_spef $spef
 foreach corner {ss ff} {

@@ -22,7 +22,7 @@ detailed_route -output_drc [report_file route_drc.rpt] \
 if {[info exists ::env(TOP_ROUTED_SETUP_MARGIN_PS)] && $::env(TOP_ROUTED_SETUP_MARGIN_PS) ne ""} {
   source $::env(LAYOUT_HOOKS)
   set routed_hold_margin [expr {[info exists ::env(TOP_ROUTED_HOLD_MARGIN_PS)] ? $::env(TOP_ROUTED_HOLD_MARGIN_PS) : $::env(ROUTED_HOLD_MARGIN_PS)}]
-  repair_on_routed_wires $::env(TOP_ROUTED_SETUP_MARGIN_PS) $routed_hold_margin $::env(ROUTED_EXTRACTION_RULES) 0
+  repair_on_routed_wires $::env(TOP_ROUTED_SETUP_MARGIN_PS) $routed_hold_margin $::env(EXTRACTION_RULES) 0
   report_route_markers [report_file route_drc.rpt]
 }
 save_stage 13_detail_route

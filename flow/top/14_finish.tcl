@@ -23,8 +23,10 @@ save_stage 14_finish def netlist
 report_unrouted [report_file final_routing.txt]
 
 # PARASITICS
-# The SPEF serves flat timing across the levels.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# The SPEF serves flat timing across the levels. The rules are those that
+# EXTRACTION_RULES names where it is set (the updated kit's), else the
+# installed kit's.
+extract_parasitics -ext_model_file [extraction_rules]
 write_spef [stage_file 14_finish spef]
 read_spef [stage_file 14_finish spef]
 
