@@ -58,19 +58,19 @@ spb_top,timed_endpoints,24670
 spb_top,wire_length_um,454950
 spb_top_1_1,bench_drain_records_per_kcycle,1000
 spb_top_1_1,bench_records_per_kcycle,4000
-spb_top_1_1,cell_area_um2,4070.02
+spb_top_1_1,cell_area_um2,3556.76
 spb_top_1_1,core_area_um2,176143
 spb_top_1_1,die_area_um2,178064
 spb_top_1_1,excepted_endpoints,8
 spb_top_1_1,exceptions,6
-spb_top_1_1,hold_slack_ns,0.007326
+spb_top_1_1,hold_slack_ns,0.009341
 spb_top_1_1,max_delays_ns,1
 spb_top_1_1,period_ns,0.714
-spb_top_1_1,power_mw,192.176
-spb_top_1_1,setup_slack_ns,0.026065
-spb_top_1_1,synth_cells,13254
-spb_top_1_1,timed_endpoints,24670
-spb_top_1_1,wire_length_um,463965
+spb_top_1_1,power_mw,190.302
+spb_top_1_1,setup_slack_ns,0.026923
+spb_top_1_1,synth_cells,11908
+spb_top_1_1,timed_endpoints,21982
+spb_top_1_1,wire_length_um,440661
 spb_top_eco,bench_drain_records_per_kcycle,1000
 spb_top_eco,bench_records_per_kcycle,4000
 spb_top_eco,cell_area_um2,3891.61

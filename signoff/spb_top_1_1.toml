@@ -108,6 +108,40 @@ names = [
 ]
 reason = "spec_data[255:141] are reserved in the spectrum format and driven 0"
 
+[[allow]]
+what = "unread_input"
+names = [
+  "rec0_data[107]", "rec0_data[108]", "rec0_data[109]", "rec0_data[110]", "rec0_data[111]", "rec0_data[112]",
+  "rec0_data[113]", "rec0_data[114]", "rec0_data[115]", "rec0_data[116]", "rec0_data[117]", "rec0_data[118]",
+  "rec0_data[119]", "rec0_data[120]", "rec0_data[121]", "rec0_data[122]", "rec0_data[123]", "rec0_data[124]",
+  "rec0_data[125]", "rec0_data[126]", "rec0_data[127]", "rec1_data[107]", "rec1_data[108]", "rec1_data[109]",
+  "rec1_data[110]", "rec1_data[111]", "rec1_data[112]", "rec1_data[113]", "rec1_data[114]", "rec1_data[115]",
+  "rec1_data[116]", "rec1_data[117]", "rec1_data[118]", "rec1_data[119]", "rec1_data[120]", "rec1_data[121]",
+  "rec1_data[122]", "rec1_data[123]", "rec1_data[124]", "rec1_data[125]", "rec1_data[126]", "rec1_data[127]",
+  "rec2_data[107]", "rec2_data[108]", "rec2_data[109]", "rec2_data[110]", "rec2_data[111]", "rec2_data[112]",
+  "rec2_data[113]", "rec2_data[114]", "rec2_data[115]", "rec2_data[116]", "rec2_data[117]", "rec2_data[118]",
+  "rec2_data[119]", "rec2_data[120]", "rec2_data[121]", "rec2_data[122]", "rec2_data[123]", "rec2_data[124]",
+  "rec2_data[125]", "rec2_data[126]", "rec2_data[127]", "rec3_data[107]", "rec3_data[108]", "rec3_data[109]",
+  "rec3_data[110]", "rec3_data[111]", "rec3_data[112]", "rec3_data[113]", "rec3_data[114]", "rec3_data[115]",
+  "rec3_data[116]", "rec3_data[117]", "rec3_data[118]", "rec3_data[119]", "rec3_data[120]", "rec3_data[121]",
+  "rec3_data[122]", "rec3_data[123]", "rec3_data[124]", "rec3_data[125]", "rec3_data[126]", "rec3_data[127]",
+  "rec4_data[107]", "rec4_data[108]", "rec4_data[109]", "rec4_data[110]", "rec4_data[111]", "rec4_data[112]",
+  "rec4_data[113]", "rec4_data[114]", "rec4_data[115]", "rec4_data[116]", "rec4_data[117]", "rec4_data[118]",
+  "rec4_data[119]", "rec4_data[120]", "rec4_data[121]", "rec4_data[122]", "rec4_data[123]", "rec4_data[124]",
+  "rec4_data[125]", "rec4_data[126]", "rec4_data[127]", "rec5_data[107]", "rec5_data[108]", "rec5_data[109]",
+  "rec5_data[110]", "rec5_data[111]", "rec5_data[112]", "rec5_data[113]", "rec5_data[114]", "rec5_data[115]",
+  "rec5_data[116]", "rec5_data[117]", "rec5_data[118]", "rec5_data[119]", "rec5_data[120]", "rec5_data[121]",
+  "rec5_data[122]", "rec5_data[123]", "rec5_data[124]", "rec5_data[125]", "rec5_data[126]", "rec5_data[127]",
+  "rec6_data[107]", "rec6_data[108]", "rec6_data[109]", "rec6_data[110]", "rec6_data[111]", "rec6_data[112]",
+  "rec6_data[113]", "rec6_data[114]", "rec6_data[115]", "rec6_data[116]", "rec6_data[117]", "rec6_data[118]",
+  "rec6_data[119]", "rec6_data[120]", "rec6_data[121]", "rec6_data[122]", "rec6_data[123]", "rec6_data[124]",
+  "rec6_data[125]", "rec6_data[126]", "rec6_data[127]", "rec7_data[107]", "rec7_data[108]", "rec7_data[109]",
+  "rec7_data[110]", "rec7_data[111]", "rec7_data[112]", "rec7_data[113]", "rec7_data[114]", "rec7_data[115]",
+  "rec7_data[116]", "rec7_data[117]", "rec7_data[118]", "rec7_data[119]", "rec7_data[120]", "rec7_data[121]",
+  "rec7_data[122]", "rec7_data[123]", "rec7_data[124]", "rec7_data[125]", "rec7_data[126]", "rec7_data[127]",
+]
+reason = "rec<n>_data[127:107] are reserved in the record format and ignored: the top has no flops for them and drives each lane's low"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "ring_rst_n"]
