@@ -230,11 +230,12 @@ outside the block's budget. Each SRAM macro is taken at 2.5 mW.
 Hand-off views
 --------------
 
-The block is handed over as its frozen design and as the same design after
-the kit update's ECO. The ECO'd views are the ones to integrate. ``make
-handoff`` builds every view of both levels, frozen and ECO'd, into
-``build/handoff/VERSION/LEVEL/`` (``frozen`` or ``eco``, ``spb_lane`` or
-``spb_top``).
+The block is handed over as release 1.1, the views to integrate. ``make
+handoff`` builds every view of both levels into
+``build/release-1.1/handoff/release-1.1/LEVEL/`` (``spb_lane`` or
+``spb_top``). Release 1.0, its frozen design and the same design after the
+kit update's ECO, stays available: ``make RELEASE=1.0 handoff`` builds its
+views into ``build/handoff/VERSION/LEVEL/`` (``frozen`` or ``eco``).
 
 ============================ ================================================ ==========================
 view                         contents                                         made by
@@ -256,8 +257,10 @@ view                         contents                                         ma
 ``LEVEL.odb``, ``LEVEL.def`` routed database of the layout tool and its DEF   finish stage
 ============================ ================================================ ==========================
 
-The frozen views come from the layouts signed off in runs/lane-03 and
-runs/top-08, extracted with the kit's rules. The ECO'd views come from the
+Release 1.1's views come from the layouts signed off in runs/release-1.1,
+and every one of them, the lane's Liberty views included, rests on wires
+extracted with the updated rules. The frozen views come from the layouts
+signed off in runs/lane-03 and runs/top-08, extracted with the kit's rules. The ECO'd views come from the
 layouts signed off in runs/eco-01, extracted with the updated rules. The
 build of release 1.0 (runs/release-1.0) gave the same four layouts, byte
 for byte in their DEFs, and signed them off again under the release bars. The

@@ -47,6 +47,7 @@ power-03 top 1.1 at 30c2062     routed, GDS   +14.2    0        +5.5      0     
 power-04 top 1.1 at afb8e98     routed, GDS   +26.1    0        +7.3      0            0     as top-08
 release-1.1 lane (PASS)         routed, GDS   +57.2    0        +7.8      0            0     139.536 x 86.4 um, 76.8%
 release-1.1 top (PASS)          routed, GDS   +26.1    0        +7.3      0            0     301.968 x 589.680 um
+power-05 top 1.1 at d769c60     routed, GDS   +26.9    0        +9.3      0            0     as top-08
 =============================== ============= ======== ======== ========= ============ ===== ===========================
 
 DRC is the router's count of violations after detailed routing, and hold is
@@ -60,5 +61,6 @@ sign-off command's runs under its release bars on a build from a clean
 clone, whose layouts are those of lane-03, top-08 and eco-01. The power-02 rows
 are release 1.1, built on the updated kit: the sign-off command's timing
 for the lane and both top builds, the flow's own for the trial. The
-power-03 and power-04 rows are the sign-off command's runs with ``--record``,
-the release-1.1 rows its runs under the release bars on a clean clone.
+power-03, power-04 and power-05 rows are the sign-off command's runs with
+``--record``, the release-1.1 rows its runs under the release bars on a
+clean clone.
