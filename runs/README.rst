@@ -45,9 +45,11 @@ power-02 top 1.1 at f2c53fc     routed, GDS   +42.0    0        +1.5      0     
 power-02 top 1.1 at e52a302     routed, GDS   +46.4    0        +3.4      0            0     as top-08
 power-03 top 1.1 at 30c2062     routed, GDS   +14.2    0        +5.5      0            0     as top-08
 power-04 top 1.1 at afb8e98     routed, GDS   +26.1    0        +7.3      0            0     as top-08
-release-1.1 lane (PASS)         routed, GDS   +57.2    0        +7.8      0            0     139.536 x 86.4 um, 76.8%
-release-1.1 top (PASS)          routed, GDS   +26.1    0        +7.3      0            0     301.968 x 589.680 um
+release-1.1 lane (ef68845)      routed, GDS   +57.2    0        +7.8      0            0     139.536 x 86.4 um, 76.8%
+release-1.1 top (ef68845)       routed, GDS   +26.1    0        +7.3      0            0     301.968 x 589.680 um
 power-05 top 1.1 at d769c60     routed, GDS   +26.9    0        +9.3      0            0     as top-08
+release-1.1 lane (PASS)         routed, GDS   +57.2    0        +7.8      0            0     139.536 x 86.4 um, 76.8%
+release-1.1 top (PASS)          routed, GDS   +26.9    0        +9.3      0            0     301.968 x 589.680 um
 =============================== ============= ======== ======== ========= ============ ===== ===========================
 
 DRC is the router's count of violations after detailed routing, and hold is
@@ -63,4 +65,4 @@ are release 1.1, built on the updated kit: the sign-off command's timing
 for the lane and both top builds, the flow's own for the trial. The
 power-03, power-04 and power-05 rows are the sign-off command's runs with
 ``--record``, the release-1.1 rows its runs under the release bars on a
-clean clone.
+clean clone: first of ``ef68845``, then of ``d769c60``, the release.
